@@ -1,0 +1,596 @@
+.. ============================================================================
+.. specification.rst : traversal tile datasheet
+.. ============================================================================
+
+==================================
+Traversal Tile trv_tile Datasheet
+==================================
+
+1 Design
+========
+
+The traversal tile walks a bounding-volume hierarchy for up to ``NumSlots``
+rays at once, without a stack. Rays enter from the west, nodes are fetched
+from the ray-tracing unit's L1 on the west side, and leaves leave to the east
+for the triangle intersection unit, which answers each leaf with a hit
+return. Each ray is an independent thread, as in the MIMD traversal unit of
+the reference GPU (Siliconarts, "RayChip: Real-time Ray-tracing Chip for
+Embedded Applications", Hot Chips 2014, section "RayCore - MIMD T&I Unit").
+A ray whose node is not in the node cache is issued again on a later pass
+instead of stalling the pipeline.
+
+The tile issues one pass per cycle into a 13-stage pipeline. A pass reads
+the ray's pointer word, fetches its node from a direct-mapped cache of 256
+nodes, tests the node's box in six slab lanes, and writes the next pointer
+word back. With 32 or more rays resident and the tree in the cache, the
+tile visits one node per cycle.
+
+``NumSlots`` is 128 in this implementation. The design accepts 64, 128 and
+256.
+
+1.1 Clocks
+----------
+
+The main clock ``clk`` runs at 1.125 GHz (period 889 ps) at the SS corner.
+The fabric clock ``hclk`` runs at 400 MHz (period 2.5 ns) and is
+asynchronous to ``clk``. Only the control unit uses ``hclk``.
+
+2 Ports
+=======
+
+Every port is listed in Table 1. Interfaces marked valid/ready transfer a
+word in every cycle in which both valid and ready are high at the rising
+edge of ``clk``. A sender never lowers valid or changes data until the
+transfer happens.
+
+.. table:: Table 1. Ports
+
+   ====================== ====== ===== ===== =======================================
+   Port                   Dir    Bits  Edge  Function
+   ====================== ====== ===== ===== =======================================
+   ``clk``                in     1     south main clock
+   ``rst_n``              in     1     south main reset, active low
+   ``hclk``               in     1     south fabric clock
+   ``hresetn``            in     1     south fabric reset, active low
+   ``ray_in_valid``       in     1     west  ray offered
+   ``ray_in_ready``       out    1     west  ray accepted
+   ``ray_in_data``        in     256   west  ray word (Table 4)
+   ``node_req_valid``     out    1     west  fill request
+   ``node_req_ready``     in     1     west  L1 takes the request
+   ``node_req_addr``      out    24    west  node address (base + index)
+   ``node_rsp_valid``     in     1     west  fill response
+   ``node_rsp_ready``     out    1     west  tile takes the response
+   ``node_rsp_data``      in     280   west  address [279:256], node [255:0]
+   ``leaf_valid``         out    1     east  leaf offered
+   ``leaf_ready``         in     1     east  triangle unit takes the leaf
+   ``leaf_data``          out    64    east  leaf word (Table 6)
+   ``hit_valid``          in     1     east  hit return, no ready
+   ``hit_data``           in     48    east  hit word (Table 7)
+   ``ray_done_valid``     out    1     east  ray retired
+   ``ray_done_ready``     in     1     east  consumer takes the done word
+   ``ray_done_data``      out    32    east  tag of the retired ray
+   ``ahb_hsel``           in     1     south AHB-Lite select
+   ``ahb_haddr``          in     12    south byte address
+   ``ahb_htrans``         in     2     south transfer type
+   ``ahb_hwrite``         in     1     south write
+   ``ahb_hsize``          in     3     south transfer size
+   ``ahb_hwdata``         in     32    south write data
+   ``ahb_hready``         in     1     south bus ready
+   ``ahb_hrdata``         out    32    south read data
+   ``ahb_hreadyout``      out    1     south slave ready
+   ``ahb_hresp``          out    1     south slave response, 1 is ERROR
+   ``scan_en``            in     1     south scan shift enable
+   ``scan_in``            in     8     south chain inputs
+   ``scan_out``           out    8     south chain outputs
+   ====================== ====== ===== ===== =======================================
+
+All ports except the AHB, ``hclk`` and ``hresetn`` belong to ``clk``. The
+AHB ports belong to ``hclk``. ``scan_out`` is driven low by the RTL and
+connected to the chains when scan is inserted.
+
+3 Data Formats
+==============
+
+Floating-point values are IEEE 754 single precision (FP32) unless marked as
+the 24-bit format of section 7.1. Bit 0 is the least significant bit.
+
+3.1 Node
+--------
+
+A node is 256 bits, laid out as in Table 2. Nodes are stored depth-first,
+so the first child of a node is the next node in memory. The skip link of a
+node names the node to visit when its box is missed or when it is a leaf. A
+skip link of zero is null, because the root (index 0) is never the target of
+a skip.
+
+.. table:: Table 2. Node word
+
+   ========== ======= ===========================================
+   Bits       Field   Content
+   ========== ======= ===========================================
+   [31:0]     xlo     box low bound in x, FP32
+   [63:32]    xhi     box high bound in x, FP32
+   [95:64]    ylo     box low bound in y, FP32
+   [127:96]   yhi     box high bound in y, FP32
+   [159:128]  zlo     box low bound in z, FP32
+   [191:160]  zhi     box high bound in z, FP32
+   [215:192]  skip    skip link, node index, 0 is null
+   [216]      leaf    1 for a leaf
+   [224:217]  count   primitive count
+   [248:225]  offset  primitive offset
+   [255:249]  --      reserved, ignored
+   ========== ======= ===========================================
+
+A node index is 24 bits. The address of node ``i`` is ``base + i`` modulo
+2\ :sup:`24`, where ``base`` is the node-table base register.
+
+3.2 Ray word
+------------
+
+The ray word of Table 3 enters on ``ray_in_data`` and is stored unchanged in
+the ray RAM.
+
+.. table:: Table 3. Ray word
+
+   ========== ======= ===========================================
+   Bits       Field   Content
+   ========== ======= ===========================================
+   [31:0]     ox      origin x, FP32
+   [63:32]    oy      origin y, FP32
+   [95:64]    oz      origin z, FP32
+   [127:96]   dx      inverse direction x, FP32
+   [159:128]  dy      inverse direction y, FP32
+   [191:160]  dz      inverse direction z, FP32
+   [223:192]  tmin    start of the ray interval, FP32
+   [255:224]  tag     ray tag
+   ========== ======= ===========================================
+
+The low log2(``NumSlots``) bits of the tag name the ray's slot (bits
+[230:224] for 128 slots). The sender must not offer a ray for a slot whose
+earlier ray has not yet left on ``ray_done``. If it does, the ray waits at
+the port until that slot is free.
+
+3.3 Pointer word
+----------------
+
+Each slot has a 64-bit pointer word in the pointer register file (Table 4).
+
+.. table:: Table 4. Pointer word
+
+   ========== ======== ==========================================
+   Bits       Field    Content
+   ========== ======== ==========================================
+   [23:0]     node     index of the next node to visit
+   [55:24]    tmax     end of the ray interval, FP32
+   [56]       hitseen  1 once a hit return with the hit flag came
+   [63:57]    --       written as 0
+   ========== ======== ==========================================
+
+A new ray has no pointer word yet. Its first pass uses node 0, tmax equal to
++inf and hitseen 0 in place of the word read.
+
+3.4 Leaf, hit and done words
+----------------------------
+
+A leaf is sent for every leaf node whose box is hit (Table 5). The triangle
+unit answers each leaf with exactly one hit return (Table 6).
+
+.. table:: Table 5. Leaf word
+
+   ========== ======== ==========================================
+   Bits       Field    Content
+   ========== ======== ==========================================
+   [7:0]      slot     slot of the ray, upper bits 0 below 256 slots
+   [15:8]     count    primitive count of the leaf
+   [39:16]    offset   primitive offset of the leaf
+   [63:40]    tmax     ray tmax in the 24-bit format, rounded up
+   ========== ======== ==========================================
+
+.. table:: Table 6. Hit word
+
+   ========== ========= =========================================
+   Bits       Field     Content
+   ========== ========= =========================================
+   [7:0]      slot      slot named by the leaf
+   [39:8]     t         distance of the nearest hit in the leaf, FP32
+   [40]       hit       1 when the leaf holds a hit
+   [41]       term      1 to end the ray (any-hit rays)
+   [47:42]    --        ignored
+   ========== ========= =========================================
+
+``ray_done_data`` carries the tag of the retired ray.
+
+4 Traversal
+===========
+
+A ray starts at node 0 with tmax equal to +inf. Each visit tests the box of
+the current node against the interval [tmin, tmax] and chooses the next node
+as Table 7 gives.
+
+.. table:: Table 7. Next node
+
+   ========= ======== =========================== ========================
+   Leaf      Box      Next node                   Event
+   ========= ======== =========================== ========================
+   0         hit      current + 1                 none
+   0         miss     skip                        none
+   1         hit      skip                        leaf sent, ray waits
+   1         miss     skip                        none
+   ========= ======== =========================== ========================
+
+A next node of 0 (a null skip) retires the ray, which then sends its tag on
+``ray_done``. A ray that waits for a hit return is issued again when the
+return arrives. That pass first sets tmax to min(tmax, t) when the hit flag
+is set, and then visits the skip node. If the skip was null, or the return
+carries the term flag, the pass retires the ray instead.
+
+A hit return with the hit flag clear leaves tmax unchanged. The minimum is
+taken on FP32 values with ``t`` ignored when it is a NaN, and the old tmax
+kept when the two are equal.
+
+5 Pipeline
+==========
+
+A pass takes 13 cycles from issue to the pointer write, as Table 8 shows.
+An assertion in the RTL holds this latency. The specification's bound is 15.
+
+.. table:: Table 8. Pipeline stages
+
+   ======== ========= =====================================================
+   Stage    Unit      Work
+   ======== ========= =====================================================
+   1        sched     pick a slot, drive the pointer read address
+   2        fetch     pointer word out (or the new-ray word), drive node,
+                      tag and ray RAM addresses, read the valid bit,
+                      form the node address base + node
+   3        fetch     node, tag and ray words out of the macros, tag compare
+   4        box       operands to the lane input registers,
+                      tmax = min(tmax, t) for a hit reissue
+   5 to 9   box       subtract, round, multiply, round in each lane
+   10, 11   box       entry and exit per axis, merge with tmin and tmax
+   12       adv       next pointer, credits, leaf or done into its queue
+   13       adv       pointer write, slot state update
+   ======== ========= =====================================================
+
+A slot can be issued again in the cycle after its pointer write, so the
+register file never reads and writes one word in the same cycle.
+
+5.1 Outcome of a pass
+---------------------
+
+Stage 12 decides each pass in the order of Table 9. The first row that
+applies is taken.
+
+.. table:: Table 9. Pass outcome at stage 12
+
+   ==== ============================================= ================== ===================
+   Row  Condition                                     Pointer written    Slot after
+   ==== ============================================= ================== ===================
+   1    not a new ray, and node is 0 or term is set   unchanged          retired
+   2    tag miss                                      unchanged          ready
+   3    leaf hit                                      skip, even if 0    waiting for hit
+   4    next node is 0 (Table 7)                      unchanged          retired
+   5    otherwise                                     next node          ready
+   ==== ============================================= ================== ===================
+
+Rows 1 and 4 need a done credit and row 3 a leaf credit. A pass that needs
+a credit and finds none is treated as row 2 (replay). Every pass writes its
+pointer word at stage 13, with tmax after the stage-4 minimum and hitseen
+set when a hit return with the hit flag has come. A new ray's replayed
+first pass writes node 0 and tmax +inf, so its next pass reads a valid word.
+
+A pass visits its node when it takes row 3, 4 or 5. The visit counter
+counts these passes.
+
+5.2 Slot states
+---------------
+
+The scheduler keeps each slot's state in flip-flops (Table 10).
+
+.. table:: Table 10. Slot states
+
+   ============ ===================================================
+   State        Meaning
+   ============ ===================================================
+   empty        no ray, a new ray may be loaded
+   ready        may be issued; a flag marks a new ray
+   in flight    one pass is in the pipeline
+   wait hit     a leaf was sent, waits for its hit return
+   retiring     the done word is queued, waits until it leaves
+   ============ ===================================================
+
+A slot becomes empty when its done word is taken on ``ray_done``, so a new
+ray for that slot can be loaded in the next cycle.
+
+5.3 Issue
+---------
+
+In each cycle the scheduler issues at most one pass. Candidates are taken in
+this order:
+
+1. a fill bubble, when a fill response is waiting (section 6),
+2. the slot at the head of the hit queue, when that slot is waiting for a hit,
+3. ready slots in round-robin order, starting after the last slot issued.
+
+While a new ray waits to be written into ray RAM bank ``p`` (even or odd
+slots), only slots of the other parity are issued from the ready set. If none
+of those is ready, no pass is issued. The load therefore waits at most one
+cycle.
+
+5.4 Ray loads
+-------------
+
+The ray-in skid buffer holds two words. ``ray_in_ready`` is high when the
+buffer has room, the tile is enabled and the main domain is out of reset.
+The word at the head is loaded into its slot when the slot is empty and its
+bank is not read in that cycle. The bank of slot ``s`` is ``s`` modulo 2,
+and the word is stored at entry ``s / 2`` of that bank. The slot then
+becomes ready with the new-ray flag set.
+
+6 Node Cache and Fills
+======================
+
+The node cache is direct mapped with 256 lines. Line ``i`` modulo 256 holds
+node ``i``. Node bits [127:0] are stored in node RAM 0, bits [255:128] in
+node RAM 1, and index bits [23:8] in the low 16 bits of the tag RAM. Valid
+bits are flip-flops. A pass hits when the line's valid bit is set and its
+tag equals index bits [23:8].
+
+6.1 Miss table
+--------------
+
+The miss table has 8 entries. Each holds the node address, the node index
+and a 2-bit generation. On a tag miss at stage 3, a fill request is sent if
+no valid entry holds that address (of any generation) and an entry is free.
+The entry is then written and the address is queued for ``node_req``.
+
+Invalidate, a write to the base register and a reset of the main domain
+advance the generation. Invalidate and a base write clear every valid bit
+in one cycle. A reset clears every valid bit and every entry.
+
+6.2 Fill responses
+------------------
+
+A response is held in the response register until it is used.
+``node_rsp_ready`` is high when that register is empty and the main domain is
+out of reset. A held response is compared with the valid entries:
+
+- If it matches an entry of the current generation, the scheduler leaves one
+  issue slot empty and the node and tag RAMs are written in that bubble at
+  stage 2. The line's valid bit is set and the entry is freed.
+- If it matches an entry of an older generation, the response is dropped and
+  the entry is freed.
+- If it matches no entry, the response is dropped.
+
+Because an address has at most one entry, a response can match at most one.
+The L1 may answer requests in any order. A response for a request made
+before a reset of the main domain matches no entry and is dropped. After such
+a reset, the L1 must not hold a response for an older request once the tile
+has sent a new request for the same address.
+
+A pass that reads a line in the cycle of its fill write gets the old
+contents and valid bit. Passes issued after the bubble see the new line.
+
+7 Box Test
+==========
+
+Each of the six slab lanes computes ``(bound - origin) x invdir`` for one
+bound. Lanes 0 to 5 take xlo, xhi, ylo, yhi, zlo and zhi with the origin and
+inverse direction of that axis.
+
+7.1 The 24-bit format
+---------------------
+
+The lanes work in a 24-bit format with a sign bit [23], the FP32 exponent
+[22:15] with bias 127, and a 15-bit fraction [14:0]. Exponent 255 with a
+zero fraction is infinity. The lanes never produce a NaN. There are no
+subnormals. A value with exponent 0 is a zero.
+
+7.2 Rounding
+------------
+
+Every result is the exact value of the operation on its inputs, rounded to
+the 24-bit format in a fixed direction. A lane is an entry lane when its
+bound is a low bound and the sign bit of ``invdir`` is 0, or a high bound
+and the sign bit is 1. The other lanes are exit lanes.
+
+.. table:: Table 11. Rounding directions
+
+   ============ ===================== ======================
+   Lane         Difference rounds     Product rounds
+   ============ ===================== ======================
+   low bound    toward -inf           entry: toward -inf,
+                                      exit: toward +inf
+   high bound   toward +inf           entry: toward -inf,
+                                      exit: toward +inf
+   ============ ===================== ======================
+
+This keeps every product outward: an entry distance is never above the
+exact one, and an exit distance never below it.
+
+7.3 Inputs, zeros and overflow
+------------------------------
+
+- An FP32 input with exponent 0 is taken as a zero of its sign.
+- An exact difference of zero is +0. A zero product has the sign of the
+  exclusive OR of the operand signs.
+- A rounded result whose exponent would be below 1 is flushed to a zero of
+  its sign.
+- A result too large for the format follows IEEE 754 directed rounding: toward
+  +inf a positive overflow gives +inf and a negative one the largest
+  negative finite value (0xFF7FFF), and toward -inf a positive overflow gives
+  the largest finite value (0x7F7FFF) and a negative one -inf.
+
+7.4 Special cases
+-----------------
+
+The cases of Table 12 give the lane's outward infinity, which is -inf for an
+entry lane and +inf for an exit lane.
+
+.. table:: Table 12. Cases that give the outward infinity
+
+   ================================================= ==========================
+   Case                                              Example
+   ================================================= ==========================
+   bound, origin or invdir is a NaN                  invdir = 0x7FC00000
+   bound and origin are infinities of one sign       inf - inf
+   zero difference times an infinite invdir          ray in the slab's plane
+   infinite difference times a zero invdir           zero times inf
+   ================================================= ==========================
+
+7.5 Merge
+---------
+
+``tmin`` is converted to the 24-bit format rounding toward -inf, and
+``tmax`` rounding toward +inf, with the rules of 7.3. A NaN ``tmin`` becomes
+-inf and a NaN ``tmax`` +inf. For each axis the entry lane gives the entry
+distance and the exit lane the exit distance. Then
+
+- entry = max(tmin, entry x, entry y, entry z),
+- exit = min(tmax, exit x, exit y, exit z),
+
+and the box is hit when entry is not greater than exit. The comparisons
+treat -0 and +0 as equal.
+
+The leaf word's tmax is the pass's tmax converted in the same way as the
+merge's tmax.
+
+8 Credits
+=========
+
+The leaf, hit and done queues hold 16 words each. A pass that sends a leaf
+takes a leaf credit at stage 12. The credit returns when the hit return for
+that leaf leaves the hit queue, which is when its reissue is picked. A pass
+that retires a ray takes a done credit at stage 12, which returns when the
+done word is taken on ``ray_done``. Both counts start at 16.
+
+The hit queue therefore never holds more than 16 words, and a hit return is
+never lost. A reissue from the hit queue needs no credit, so a stall on
+``leaf_ready`` or ``ray_done_ready`` never stops the hit queue from draining.
+
+A hit return is registered at the port and enqueued in the next cycle. A
+return whose slot is not waiting for a hit is dropped and counted in the
+dropped-hit counter. This happens only when the triangle unit sends a
+return that no leaf asked for, or after a reset of the main domain.
+
+9 Control Registers
+===================
+
+The control unit is an AHB-Lite slave on ``hclk``. It accepts 32-bit
+accesses (``ahb_hsize`` = 2) to the word addresses of Table 13. Any other
+size, an unmapped address, or any access while the main domain is in reset
+gets an ERROR response. Registers other than ID live in the ``clk`` domain
+and each access to them waits for a handshake (section 10.2), with
+``ahb_hreadyout`` low, for about 4 ``hclk`` cycles.
+
+.. table:: Table 13. Register map
+
+   ======= ========= ==== ==========================================================
+   Offset  Name      Type Content
+   ======= ========= ==== ==========================================================
+   0x000   CTRL      RW   [0] ENABLE
+   0x004   CMD       WO   [0] INVALIDATE, [1] CLEAR_COUNTERS, write 1 to act
+   0x008   BASE      RW   [23:0] node-table base
+   0x00C   STATUS    RO   [0] BUSY (a slot occupied), [24:16] rays resident
+   0x010   CYCLES    RO   ``clk`` cycles with ENABLE set
+   0x014   VISITS    RO   node visits
+   0x018   PASSES    RO   passes issued
+   0x01C   MISSES    RO   passes that missed the node cache
+   0x020   FILLS     RO   fills written into the cache
+   0x024   LEAVES    RO   leaves sent
+   0x028   RETIRED   RO   rays retired
+   0x02C   HITS      RO   hit returns with the hit flag
+   0x030   DROPPED   RO   hit returns dropped
+   0x03C   ID        RO   0x5452 in [31:16], ``NumSlots`` in [8:0]
+   ======= ========= ==== ==========================================================
+
+Counters are 32 bits, wrap, and are cleared by CLEAR_COUNTERS and by a reset
+of the main domain.
+
+While ENABLE is 0 no ray is accepted and no pass is issued. Passes already
+in the pipeline finish, and rays stay resident. A write to BASE is taken only
+while ENABLE is 0 and no slot is occupied. Otherwise it gets an ERROR
+response and has no effect. INVALIDATE is taken at any time, but passes
+already past stage 2 may still use old lines, so software invalidates
+with the tile disabled and idle.
+
+10 Clocks, Resets and Scan
+==========================
+
+10.1 Resets
+-----------
+
+Both resets may be asserted asynchronously. Each is synchronized by two
+flip-flops in its own domain, and every flip-flop has a synchronous reset.
+``rst_n`` must stay low for at least 8 ``clk`` cycles and ``hresetn`` for at
+least 4 ``hclk`` cycles. Table 14 gives what a reset of one domain alone
+does.
+
+.. table:: Table 14. Reset of one domain
+
+   ================================ =================================== =====================================
+   Item                             ``rst_n`` low, ``hresetn`` high      ``hresetn`` low, ``rst_n`` high
+   ================================ =================================== =====================================
+   slots, queues, credits, cache    emptied, valid bits cleared         unchanged, traversal continues
+   CTRL, BASE, counters             reset to 0                          unchanged
+   ray, node and hit ports          ready low, hits dropped             unchanged
+   ``leaf_valid``, done valid       low                                 unchanged
+   AHB slave                        ERROR on every access               reset, ``ahb_hreadyout`` high
+   access waiting on a handshake    ends with ERROR                     abandoned
+   ================================ =================================== =====================================
+
+A register write is applied whole or not at all. A write that is waiting
+when ``hresetn`` is asserted may still be applied once. A write is never
+applied twice, and no write is applied that the bus did not make.
+
+10.2 Crossing
+-------------
+
+Register accesses cross from ``hclk`` to ``clk`` by a four-phase handshake.
+The ``hclk`` side holds the address, write flag and data stable, then raises
+the request. The ``clk`` side acts once on a rising request that it sees
+through a two-flop synchronizer, places read data and a status bit in held
+registers and raises the acknowledge. The request falls when the
+acknowledge is seen, and the acknowledge falls when the falling request is
+seen.
+
+Each end also resets when the other domain is in reset, as seen through its
+own synchronizer. After a reset, the ``clk`` side does not act until it has
+seen the request low, so a request left high from before the reset is never
+taken as new.
+
+10.3 Clock gating
+-----------------
+
+Root clock gates feed each slab lane, the merge, the fetch pipeline and the
+advance pipeline. The enable of each gate is a flip-flop beside it that
+takes (busy or reset), where busy is set while a slot is occupied, a fill is
+outstanding or a fill response is held. The queues, slot states and control
+unit run on the ungated clock. When the tile leaves idle, the first pass is
+issued two cycles after busy rises, once the enable flip-flops have opened
+the gates. The gates are ``ICGx*_ASAP7_75t_L`` cells with their test enable
+on ``scan_en``.
+
+10.4 Scan
+---------
+
+Scan is full. Every flip-flop is replaced by a scan flip-flop and stitched
+into seven chains on ``clk`` and one on ``hclk``. Shift runs both clocks at
+10 ns with ``scan_en`` high.
+
+11 Verification
+===============
+
+A Python model defines the box arithmetic of section 7 bit for bit and the
+traversal of section 4, and gives the testbench its expected results. The
+testbench checks every leaf and done word against the model. The order of
+leaves and done words between different rays is free, and only the order
+within one ray is checked.
+
+The sustained workload keeps at least 32 rays resident on a tree of at most
+256 nodes, so that the tree fits the cache after a warm-up. Its triangle-unit
+model answers each leaf 20 cycles after the leaf transfer, in order, and
+holds ``leaf_ready`` and ``ray_done_ready`` high. The workload reads VISITS and
+CYCLES over the AHB at the start and end of its loaded window and prints the
+ratio as ``FIGURE visits_per_cycle``, which must be at least 0.9. It then lets
+every ray retire and leaves the tile idle with all slots empty.
