@@ -54,7 +54,7 @@ transfer happens.
    ``hresetn``            in     1     south fabric reset, active low
    ``ray_in_valid``       in     1     west  ray offered
    ``ray_in_ready``       out    1     west  ray accepted
-   ``ray_in_data``        in     256   west  ray word (Table 4)
+   ``ray_in_data``        in     256   west  ray word (Table 3)
    ``node_req_valid``     out    1     west  fill request
    ``node_req_ready``     in     1     west  L1 takes the request
    ``node_req_addr``      out    24    west  node address (base + index)
@@ -63,9 +63,9 @@ transfer happens.
    ``node_rsp_data``      in     280   west  address [279:256], node [255:0]
    ``leaf_valid``         out    1     east  leaf offered
    ``leaf_ready``         in     1     east  triangle unit takes the leaf
-   ``leaf_data``          out    64    east  leaf word (Table 6)
+   ``leaf_data``          out    64    east  leaf word (Table 5)
    ``hit_valid``          in     1     east  hit return, no ready
-   ``hit_data``           in     48    east  hit word (Table 7)
+   ``hit_data``           in     48    east  hit word (Table 6)
    ``ray_done_valid``     out    1     east  ray retired
    ``ray_done_ready``     in     1     east  consumer takes the done word
    ``ray_done_data``      out    32    east  tag of the retired ray
@@ -225,8 +225,10 @@ is set, and then visits the skip node. If the skip was null, or the return
 carries the term flag, the pass retires the ray instead.
 
 A hit return with the hit flag clear leaves tmax unchanged. The minimum is
-taken on FP32 values with ``t`` ignored when it is a NaN, and the old tmax
-kept when the two are equal.
+taken on FP32 values in IEEE order without flushing, with ``t`` ignored when
+it is a NaN, and the old tmax kept when the two are equal (-0 equals +0).
+The next node ``current + 1`` wraps modulo 2\ :sup:`24`, so a wrap to 0
+retires the ray.
 
 5 Pipeline
 ==========
@@ -266,7 +268,7 @@ applies is taken.
    ==== ============================================= ================== ===================
    Row  Condition                                     Pointer written    Slot after
    ==== ============================================= ================== ===================
-   1    not a new ray, and node is 0 or term is set   unchanged          retired
+   1    not a new ray, and node is 0 or term is set   0                  retired
    2    tag miss                                      unchanged          ready
    3    leaf hit                                      skip, even if 0    waiting for hit
    4    next node is 0 (Table 7)                      unchanged          retired
@@ -274,7 +276,9 @@ applies is taken.
    ==== ============================================= ================== ===================
 
 Rows 1 and 4 need a done credit and row 3 a leaf credit. A pass that needs
-a credit and finds none is treated as row 2 (replay). Every pass writes its
+a credit and finds none is treated as row 2 (replay), except that row 1
+still writes node 0, so the term flag is not lost and the next pass retires
+the ray. Every pass writes its
 pointer word at stage 13, with tmax after the stage-4 minimum and hitseen
 set when a hit return with the hit flag has come. A new ray's replayed
 first pass writes node 0 and tmax +inf, so its next pass reads a valid word.
@@ -421,10 +425,23 @@ exact one, and an exit distance never below it.
   negative finite value (0xFF7FFF), and toward -inf a positive overflow gives
   the largest finite value (0x7F7FFF) and a negative one -inf.
 
+Rounding is done with an unbounded exponent first, and the flush and
+overflow rules are applied to the rounded value. A value just below the
+smallest normal that rounds up to it is therefore kept (0x008000), not
+flushed. Below 2\ :sup:`-126` the flush can move an exit distance inward to
+zero, which is the one place where the result is not outward.
+
+An infinite difference times a finite nonzero ``invdir`` is an infinity with
+the exclusive OR of the signs. The difference of infinities of opposite
+signs is the infinity of the bound's sign.
+
 7.4 Special cases
 -----------------
 
-The cases of Table 12 give the lane's outward infinity, which is -inf for an
+A zero or infinite difference in Table 12 means the difference after it
+is rounded to the 24-bit format, so a difference flushed to zero or
+overflowed to infinity counts. A NaN ``invdir`` still selects entry or exit
+by its sign bit. The cases of Table 12 give the lane's outward infinity, which is -inf for an
 entry lane and +inf for an exit lane.
 
 .. table:: Table 12. Cases that give the outward infinity
@@ -450,7 +467,8 @@ distance and the exit lane the exit distance. Then
 - exit = min(tmax, exit x, exit y, exit z),
 
 and the box is hit when entry is not greater than exit. The comparisons
-treat -0 and +0 as equal.
+treat -0 and +0 as equal, and an entry and exit that are both +inf (or both
+-inf) give a hit.
 
 The leaf word's tmax is the pass's tmax converted in the same way as the
 merge's tmax.
