@@ -1,0 +1,2296 @@
+// ============================================================================
+// trv_tile_tb.sv : self-checking top-level testbench of trv_tile
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module trv_tile_tb;
+
+  // ==========================================================================
+  // Sizes
+  // ==========================================================================
+
+  localparam int NumSlots     = 128;
+  localparam int LeafCredits  = 16;
+  localparam int MissEntries  = 8;
+  localparam int Banks        = 2;
+  localparam int MaxNodes     = 8192;
+  localparam int MaxRays      = 4096;
+  localparam int MaxExpect    = 32768;
+  localparam int MaxAnswers   = 8192;
+  localparam int MaxSched     = 8192;
+  localparam int MaxPending   = 64;
+  localparam int MaxAnswerQ   = 64;
+  localparam int MaxCommands  = 4096;
+
+  localparam logic [31:0] IdValue = 32'h5452_0080;
+
+  localparam logic [11:0] RegCtrl    = 12'h000;
+  localparam logic [11:0] RegCmd     = 12'h004;
+  localparam logic [11:0] RegBase    = 12'h008;
+  localparam logic [11:0] RegStatus  = 12'h00C;
+  localparam logic [11:0] RegCycles  = 12'h010;
+  localparam logic [11:0] RegVisits  = 12'h014;
+  localparam logic [11:0] RegPasses  = 12'h018;
+  localparam logic [11:0] RegMisses  = 12'h01C;
+  localparam logic [11:0] RegFills   = 12'h020;
+  localparam logic [11:0] RegLeaves  = 12'h024;
+  localparam logic [11:0] RegRetired = 12'h028;
+  localparam logic [11:0] RegHits    = 12'h02C;
+  localparam logic [11:0] RegDropped = 12'h030;
+  localparam logic [11:0] RegId      = 12'h03C;
+
+  localparam logic [1:0] TransIdle   = 2'b00;
+  localparam logic [1:0] TransBusy   = 2'b01;
+  localparam logic [1:0] TransNonseq = 2'b10;
+  localparam logic [1:0] TransSeq    = 2'b11;
+
+  // command status
+  localparam int CmdQueued     = 0;
+  localparam int CmdAddress    = 1;
+  localparam int CmdData       = 2;
+  localparam int CmdOkay       = 3;
+  localparam int CmdError      = 4;
+  localparam int CmdAbandoned  = 5;
+  localparam int CmdNoTransfer = 6;
+
+  // ray instance state
+  localparam int RayWaiting = 0;
+  localparam int RayActive  = 1;
+  localparam int RayDone    = 2;
+  localparam int RayLost    = 3;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  logic clk     = 1'b0;
+  logic hclk    = 1'b0;
+  logic rst_n   = 1'b0;
+  logic hresetn = 1'b0;
+
+  real period_ns = 0.889;
+  int  clk_high_ps;
+  int  clk_low_ps;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
+    clk_high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    clk_low_ps  = $rtoi(period_ns * 1000.0 + 0.5) - clk_high_ps;
+    forever begin
+      #(clk_low_ps / 1000.0) clk = 1'b1;
+      #(clk_high_ps / 1000.0) clk = 1'b0;
+    end
+  end
+
+  // hclk starts at an odd offset so that its edges drift across those of clk
+  initial begin
+    #0.317;
+    forever begin
+      hclk = 1'b1;
+      #1.25;
+      hclk = 1'b0;
+      #1.25;
+    end
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic         ray_in_valid   = 1'b0;
+  wire          ray_in_ready;
+  logic [255:0] ray_in_data    = '0;
+  wire          node_req_valid;
+  logic         node_req_ready = 1'b0;
+  wire  [23:0]  node_req_addr;
+  logic         node_rsp_valid = 1'b0;
+  wire          node_rsp_ready;
+  logic [279:0] node_rsp_data  = '0;
+  wire          leaf_valid;
+  logic         leaf_ready     = 1'b0;
+  wire  [63:0]  leaf_data;
+  logic         hit_valid      = 1'b0;
+  logic [47:0]  hit_data       = '0;
+  wire          ray_done_valid;
+  logic         ray_done_ready = 1'b0;
+  wire  [31:0]  ray_done_data;
+  logic         ahb_hsel       = 1'b0;
+  logic [11:0]  ahb_haddr      = '0;
+  logic [1:0]   ahb_htrans     = TransIdle;
+  logic         ahb_hwrite     = 1'b0;
+  logic [2:0]   ahb_hsize      = 3'd2;
+  logic [31:0]  ahb_hwdata     = '0;
+  wire          ahb_hready;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hreadyout;
+  wire          ahb_hresp;
+  logic         scan_en        = 1'b0;
+  logic [7:0]   scan_in        = '0;
+  wire  [7:0]   scan_out;
+
+  // another slave's wait states, when the bench asks for them
+  logic hready_block = 1'b0;
+  assign ahb_hready = hready_block ? 1'b0 : ahb_hreadyout;
+
+  trv_tile dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .ray_in_valid   (ray_in_valid),
+    .ray_in_ready   (ray_in_ready),
+    .ray_in_data    (ray_in_data),
+    .node_req_valid (node_req_valid),
+    .node_req_ready (node_req_ready),
+    .node_req_addr  (node_req_addr),
+    .node_rsp_valid (node_rsp_valid),
+    .node_rsp_ready (node_rsp_ready),
+    .node_rsp_data  (node_rsp_data),
+    .leaf_valid     (leaf_valid),
+    .leaf_ready     (leaf_ready),
+    .leaf_data      (leaf_data),
+    .hit_valid      (hit_valid),
+    .hit_data       (hit_data),
+    .ray_done_valid (ray_done_valid),
+    .ray_done_ready (ray_done_ready),
+    .ray_done_data  (ray_done_data),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string       test_name = "";
+  logic        trace     = 1'b0;
+  logic        failed    = 1'b0;
+  longint      cycle     = 0;
+  logic [31:0] rng_clk   = 32'h1234_5679;
+  logic [31:0] rng_hclk  = 32'h0BAD_F00D;
+  logic [31:0] rng_seq   = 32'h7654_3211;
+
+  task automatic fail(input string text);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("[%0.3f ns] error: %s", $realtime, text);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  task automatic note(input string text);
+    $display("[%0.3f ns] %s", $realtime, text);
+  endtask
+
+  function automatic logic [31:0] xorshift(input logic [31:0] value);
+    logic [31:0] next = value;
+    next ^= next << 13;
+    next ^= next >> 17;
+    next ^= next << 5;
+    return next;
+  endfunction
+
+  function automatic logic [31:0] rand_clk();
+    rng_clk = xorshift(rng_clk);
+    return rng_clk;
+  endfunction
+
+  function automatic logic [31:0] rand_hclk();
+    rng_hclk = xorshift(rng_hclk);
+    return rng_hclk;
+  endfunction
+
+  function automatic logic [31:0] rand_seq();
+    rng_seq = xorshift(rng_seq);
+    return rng_seq;
+  endfunction
+
+  function automatic int clk_range(input int low, input int high);
+    if (high <= low) return low;
+    return low + int'(rand_clk() % 32'(high - low + 1));
+  endfunction
+
+  function automatic logic clk_chance(input int percent);
+    if (percent >= 100) return 1'b1;
+    return int'(rand_clk() % 32'd100) < percent;
+  endfunction
+
+  function automatic int seq_range(input int low, input int high);
+    if (high <= low) return low;
+    return low + int'(rand_seq() % 32'(high - low + 1));
+  endfunction
+
+  function automatic logic [255:0] junk256();
+    logic [255:0] value;
+    for (int word = 0; word < 8; word++) value[word*32 +: 32] = rand_clk();
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Cases
+  // ==========================================================================
+
+  logic [255:0] node_mem     [Banks * MaxNodes];
+  logic [255:0] ray_mem      [Banks * MaxRays];
+  logic [47:0]  answer_mem   [Banks * MaxAnswers];
+  logic [99:0]  expect_mem   [Banks * MaxExpect];
+  int           ray_first    [Banks * MaxRays];
+  int           ray_leaves   [Banks * MaxRays];
+  int           ray_visits   [Banks * MaxRays];
+  int           case_nodes   [Banks];
+  int           case_rays    [Banks];
+  int           case_lines   [Banks];
+  int           case_visits  [Banks];
+  int           case_answers [Banks];
+  logic [23:0]  case_base    [Banks];
+  string        case_name    [Banks];
+
+  logic [31:0]  meta_stage   [6];
+  logic [255:0] wide_stage   [MaxNodes];
+  logic [47:0]  answer_stage [MaxAnswers];
+  logic [99:0]  expect_stage [MaxExpect];
+
+  task automatic require_file(input string path);
+    int handle = $fopen(path, "r");
+    if (handle == 0) fail({"cannot open ", path});
+    else $fclose(handle);
+  endtask
+
+  task automatic read_case(input int bank, input string name);
+    string dir = {"tests/cases/", name, "/"};
+    int    nodes, rays, lines, answers, pointer, leaves, total;
+
+    // meta
+    require_file({dir, "meta.hex"});
+    for (int i = 0; i < 6; i++) meta_stage[i] = '1;
+    $readmemh({dir, "meta.hex"}, meta_stage);
+    if (meta_stage[5] === '1) fail({dir, "meta.hex has fewer than six lines"});
+    nodes   = int'(meta_stage[0]);
+    rays    = int'(meta_stage[1]);
+    lines   = int'(meta_stage[3]);
+    answers = int'(meta_stage[5]);
+    if (nodes < 1 || nodes > MaxNodes || rays < 1 || rays > MaxRays || lines < 2 * rays || lines > MaxExpect ||
+        answers > MaxAnswers || meta_stage[2] > 32'h00FF_FFFF)
+      fail($sformatf("%smeta.hex out of range: %0d nodes, %0d rays, %0d lines, %0d answers",
+                     dir, nodes, rays, lines, answers));
+    case_name[bank]    = name;
+    case_nodes[bank]   = nodes;
+    case_rays[bank]    = rays;
+    case_base[bank]    = meta_stage[2][23:0];
+    case_lines[bank]   = lines;
+    case_visits[bank]  = int'(meta_stage[4]);
+    case_answers[bank] = answers;
+
+    // nodes
+    require_file({dir, "nodes.hex"});
+    wide_stage[nodes - 1] = '1;
+    $readmemh({dir, "nodes.hex"}, wide_stage, 0, nodes - 1);
+    if (wide_stage[nodes - 1] === '1) fail({dir, "nodes.hex is shorter than meta.hex says"});
+    for (int i = 0; i < nodes; i++) node_mem[bank * MaxNodes + i] = wide_stage[i];
+
+    // rays
+    require_file({dir, "rays.hex"});
+    wide_stage[rays - 1] = '1;
+    $readmemh({dir, "rays.hex"}, wide_stage, 0, rays - 1);
+    if (wide_stage[rays - 1] === '1) fail({dir, "rays.hex is shorter than meta.hex says"});
+    for (int i = 0; i < rays; i++) ray_mem[bank * MaxRays + i] = wide_stage[i];
+
+    // answers
+    if (answers > 0) begin
+      require_file({dir, "answers.hex"});
+      answer_stage[answers - 1] = '1;
+      $readmemh({dir, "answers.hex"}, answer_stage, 0, answers - 1);
+      if (answer_stage[answers - 1] === '1) fail({dir, "answers.hex is shorter than meta.hex says"});
+      for (int i = 0; i < answers; i++) answer_mem[bank * MaxAnswers + i] = answer_stage[i];
+    end
+
+    // expected events, grouped by ray
+    require_file({dir, "expect.hex"});
+    expect_stage[lines - 1] = '1;
+    $readmemh({dir, "expect.hex"}, expect_stage, 0, lines - 1);
+    if (expect_stage[lines - 1] === '1) fail({dir, "expect.hex is shorter than meta.hex says"});
+    for (int i = 0; i < lines; i++) expect_mem[bank * MaxExpect + i] = expect_stage[i];
+    pointer = 0;
+    total   = 0;
+    for (int ray = 0; ray < rays && !failed; ray++) begin
+      logic [31:0] tag = case_tag(bank, ray);
+      leaves = 0;
+      ray_first[bank * MaxRays + ray] = pointer;
+      while (pointer < lines && expect_stage[pointer][99:96] == 4'd1 && expect_stage[pointer][95:64] == 32'(ray)) begin
+        if (expect_stage[pointer][7:0] != {1'b0, tag[6:0]})
+          fail($sformatf("%sexpect.hex line %0d: leaf slot differs from the ray's tag", dir, pointer + 1));
+        leaves++;
+        pointer++;
+      end
+      if (pointer + 1 >= lines || expect_stage[pointer][99:96] != 4'd2 || expect_stage[pointer][95:64] != 32'(ray) ||
+          expect_stage[pointer + 1][99:96] != 4'd3 || expect_stage[pointer + 1][95:64] != 32'(ray))
+        fail($sformatf("%sexpect.hex line %0d: ray %0d does not end with its done and visit lines", dir, pointer + 1, ray));
+      if (expect_stage[pointer][63:0] != {32'h0, tag})
+        fail($sformatf("%sexpect.hex line %0d: done word differs from the tag in rays.hex", dir, pointer + 1));
+      ray_leaves[bank * MaxRays + ray] = leaves;
+      ray_visits[bank * MaxRays + ray] = int'(expect_stage[pointer + 1][31:0]);
+      total += int'(expect_stage[pointer + 1][31:0]);
+      pointer += 2;
+    end
+    if (pointer != lines) fail($sformatf("%sexpect.hex has %0d lines after the last ray", dir, lines - pointer));
+    if (total != case_visits[bank])
+      fail($sformatf("%s: visit lines sum to %0d, meta.hex says %0d", name, total, case_visits[bank]));
+    note($sformatf("case %s: %0d nodes, %0d rays, base %06h, %0d visits, %0d answers",
+                   name, nodes, rays, case_base[bank], case_visits[bank], answers));
+  endtask
+
+  function automatic logic [255:0] case_ray(input int bank, input int ray);
+    return ray_mem[bank * MaxRays + ray];
+  endfunction
+
+  function automatic logic [31:0] case_tag(input int bank, input int ray);
+    logic [255:0] word = ray_mem[bank * MaxRays + ray];
+    return word[255:224];
+  endfunction
+
+  function automatic logic [255:0] case_node(input int bank, input int index);
+    return node_mem[bank * MaxNodes + index];
+  endfunction
+
+  // ==========================================================================
+  // Schedule and scoreboard
+  // ==========================================================================
+
+  int          sched_bank  [MaxSched];
+  int          sched_ray   [MaxSched];
+  logic [31:0] sched_tag   [MaxSched];
+  int          sched_delay [MaxSched];
+  int          ray_state   [MaxSched];
+  int          ray_pointer [MaxSched];
+  int          ray_order   [MaxSched];
+  int          sched_count = 0;
+  int          src_pos     = 0;
+  logic        src_offering = 1'b0;
+
+  int          slot_queue  [NumSlots][4];
+  int          slot_count  [NumSlots];
+  logic        leaf_waiting [NumSlots];
+
+  int          lost_list   [MaxSched];
+  int          lost_count  = 0;
+
+  int          rays_accepted = 0;
+  int          rays_done     = 0;
+  int          rays_lost     = 0;
+
+  // what the counters should read, kept from the ports
+  int          shadow_leaves;
+  int          shadow_dones;
+  int          shadow_hitflags;
+  int          shadow_dropped;
+  int          shadow_fills;
+  int          shadow_requests;
+  int          shadow_visits;
+  int          outstanding_leaves = 0;
+  int          outstanding_max    = 0;
+
+  longint      last_progress     = 0;
+  longint      last_request_cycle = 0;
+  longint      last_done_cycle   = 0;
+  longint      last_accept_cycle = 0;
+  int          fabric_rays       = 0;
+  int          fabric_leaves     = 0;
+  int          fabric_dones      = 0;
+
+  function automatic int rays_active();
+    return rays_accepted - rays_done - rays_lost;
+  endfunction
+
+  task automatic schedule_ray(input int bank, input int ray, input logic [31:0] tag, input int delay);
+    if (sched_count >= MaxSched) fail("schedule is full");
+    sched_bank[sched_count]  = bank;
+    sched_ray[sched_count]   = ray;
+    sched_tag[sched_count]   = tag;
+    sched_delay[sched_count] = delay;
+    ray_state[sched_count]   = RayWaiting;
+    sched_count++;
+  endtask
+
+  task automatic schedule_case(input int bank, input int first, input int count, input int delay_max);
+    for (int ray = first; ray < first + count && ray < case_rays[bank]; ray++)
+      schedule_ray(bank, ray, case_tag(bank, ray), seq_range(0, delay_max));
+  endtask
+
+  task automatic zero_shadows();
+    shadow_leaves   = 0;
+    shadow_dones    = 0;
+    shadow_hitflags = 0;
+    shadow_dropped  = 0;
+    shadow_fills    = 0;
+    shadow_requests = 0;
+    shadow_visits   = 0;
+    outstanding_max = outstanding_leaves;
+  endtask
+
+  // ==========================================================================
+  // Agent settings
+  // ==========================================================================
+
+  int   leaf_ready_pct = 100;
+  int   done_ready_pct = 100;
+  int   req_ready_pct  = 100;
+  logic leaf_hold      = 1'b0;
+  logic done_hold      = 1'b0;
+  logic req_hold       = 1'b0;
+  int   l1_lat_min     = 8;
+  int   l1_lat_max     = 8;
+  logic l1_in_order    = 1'b1;
+  logic l1_hold_new    = 1'b0;
+  logic l1_hold_on_term = 1'b0;
+  int   tri_lat_min    = 20;
+  int   tri_lat_max    = 20;
+  logic junk_on        = 1'b0;
+  logic src_go         = 1'b0;
+  logic src_serial     = 1'b0;
+  int   progress_limit = 4000;
+  int   enable_known   = 0;
+
+  // ==========================================================================
+  // L1 model state
+  // ==========================================================================
+
+  logic         pend_valid    [MaxPending];
+  logic [23:0]  pend_addr     [MaxPending];
+  logic [255:0] pend_node     [MaxPending];
+  longint       pend_due      [MaxPending];
+  longint       pend_seq      [MaxPending];
+  int           pend_epoch    [MaxPending];
+  logic         pend_held     [MaxPending];
+  logic         pend_injected [MaxPending];
+  logic         pend_oldgen   [MaxPending];
+  int           pend_count    = 0;
+  int           pend_present  = -1;
+  longint       pend_next_seq = 0;
+  int           epoch         = 0;
+
+  logic         region_on     [2];
+  int           region_bank   [2];
+  logic [23:0]  region_base   [2];
+  logic         first_req_armed = 1'b0;
+  logic [23:0]  first_req_addr  = '0;
+
+  function automatic int pending_current();
+    int count = 0;
+    for (int i = 0; i < MaxPending; i++)
+      if (pend_valid[i] && !pend_injected[i] && pend_epoch[i] == epoch) count++;
+    return count;
+  endfunction
+
+  function automatic int pending_held();
+    int count = 0;
+    for (int i = 0; i < MaxPending; i++)
+      if (pend_valid[i] && pend_held[i]) count++;
+    return count;
+  endfunction
+
+  task automatic l1_release();
+    for (int i = 0; i < MaxPending; i++) pend_held[i] = 1'b0;
+  endtask
+
+  task automatic region_set(input int which, input int bank, input logic [23:0] base);
+    region_on[which]   = 1'b1;
+    region_bank[which] = bank;
+    region_base[which] = base;
+  endtask
+
+  // an unrequested response, answered by the L1 as if it were a late one
+  task automatic l1_inject(input logic [23:0] addr);
+    for (int i = 0; i < MaxPending; i++)
+      if (!pend_valid[i]) begin
+        pend_valid[i] = 1'b1;
+        pend_addr[i]  = addr;
+        pend_node[i]  = {rand_seq(), rand_seq(), rand_seq(), rand_seq(), rand_seq(), rand_seq(), rand_seq(), rand_seq()};
+        pend_due[i]   = cycle;
+        pend_seq[i]   = pend_next_seq;
+        pend_next_seq = pend_next_seq + 1;
+        pend_epoch[i] = epoch;
+        pend_held[i]  = 1'b0;
+        pend_injected[i] = 1'b1;
+        pend_oldgen[i]   = 1'b1;
+        pend_count++;
+        return;
+      end
+    fail("L1 model: no room for an injected response");
+  endtask
+
+  // ==========================================================================
+  // Triangle unit model state
+  // ==========================================================================
+
+  logic         tri_valid    [MaxAnswerQ];
+  longint       tri_due      [MaxAnswerQ];
+  longint       tri_seq      [MaxAnswerQ];
+  logic [47:0]  tri_word     [MaxAnswerQ];
+  int           tri_epoch    [MaxAnswerQ];
+  logic         tri_spurious [MaxAnswerQ];
+  int           tri_count    = 0;
+  longint       tri_next_seq = 0;
+  logic         hit_spurious = 1'b0;
+  int           hit_epoch    = 0;
+
+  task automatic tri_push(input logic [47:0] word, input int latency, input logic spurious);
+    for (int i = 0; i < MaxAnswerQ; i++)
+      if (!tri_valid[i]) begin
+        tri_valid[i]    = 1'b1;
+        tri_due[i]      = cycle + latency;
+        tri_seq[i]      = tri_next_seq;
+        tri_next_seq    = tri_next_seq + 1;
+        tri_word[i]     = word;
+        tri_epoch[i]    = epoch;
+        tri_spurious[i] = spurious;
+        tri_count++;
+        return;
+      end
+    fail("triangle model: answer queue is full");
+  endtask
+
+  // ==========================================================================
+  // clk domain agents
+  // ==========================================================================
+
+  int          rst_low_edges  = 0;
+  int          rst_high_edges = 0;
+  logic        clk_judge      = 1'b0;
+  logic        prev_rst_n     = 1'b0;
+  logic        prev_leaf_valid = 1'b0, prev_leaf_ready = 1'b0;
+  logic [63:0] prev_leaf_data  = '0;
+  logic        prev_done_valid = 1'b0, prev_done_ready = 1'b0;
+  logic [31:0] prev_done_data  = '0;
+  logic        prev_req_valid  = 1'b0, prev_req_ready = 1'b0;
+  logic [23:0] prev_req_addr   = '0;
+
+  task automatic main_reset_flush();
+    for (int slot = 0; slot < NumSlots; slot++) begin
+      for (int k = 0; k < slot_count[slot]; k++) begin
+        ray_state[slot_queue[slot][k]] = RayLost;
+        lost_list[lost_count] = slot_queue[slot][k];
+        lost_count = lost_count + 1;
+        rays_lost++;
+      end
+      slot_count[slot]   = 0;
+      leaf_waiting[slot] = 1'b0;
+    end
+    epoch = epoch + 1;
+    for (int i = 0; i < MaxAnswerQ; i++) if (tri_valid[i]) tri_due[i] = cycle;
+    outstanding_leaves = 0;
+    enable_known       = 0;
+    first_req_armed    = 1'b0;
+    zero_shadows();
+  endtask
+
+  task automatic accept_ray();
+    int          index = src_pos;
+    logic [31:0] tag   = sched_tag[index];
+    int          slot  = int'(tag[6:0]);
+    int          oldest;
+    if (slot_count[slot] >= 4) fail($sformatf("slot %0d has four rays accepted and not retired", slot));
+    ray_state[index]   = RayActive;
+    ray_pointer[index] = ray_first[sched_bank[index] * MaxRays + sched_ray[index]];
+    ray_order[index]   = rays_accepted;
+    slot_queue[slot][slot_count[slot]] = index;
+    slot_count[slot] = slot_count[slot] + 1;
+    rays_accepted++;
+    last_accept_cycle = cycle;
+    if (!hresetn) fabric_rays++;
+
+    // the skid buffer holds every ray from the first one whose slot is still occupied
+    oldest = rays_accepted;
+    for (int s = 0; s < NumSlots; s++)
+      if (slot_count[s] > 1 && ray_order[slot_queue[s][1]] < oldest) oldest = ray_order[slot_queue[s][1]];
+    if (rays_accepted - oldest > 2)
+      fail($sformatf("%0d rays accepted behind a ray whose slot is occupied, the skid buffer holds two",
+                     rays_accepted - oldest));
+    src_pos++;
+  endtask
+
+  task automatic take_leaf(input logic [63:0] word);
+    int          slot = int'(word[7:0]);
+    int          index, bank, offset;
+    logic [99:0] line;
+    logic [47:0] answer;
+    if (word[7]) begin
+      fail($sformatf("leaf %016h names slot %0d, beyond %0d slots", word, slot, NumSlots));
+      return;
+    end
+    if (slot_count[slot] == 0) begin
+      fail($sformatf("leaf %016h for slot %0d, which holds no ray", word, slot));
+      return;
+    end
+    index = slot_queue[slot][0];
+    bank  = sched_bank[index];
+    line  = expect_mem[bank * MaxExpect + ray_pointer[index]];
+    if (line[99:96] != 4'd1) begin
+      fail($sformatf("%s ray %0d (slot %0d): leaf %016h seen, expected its done word next",
+                     case_name[bank], sched_ray[index], slot, word));
+      return;
+    end
+    if (word[63:8] != line[63:8] || word[7:0] != {1'b0, sched_tag[index][6:0]}) begin
+      fail($sformatf("%s ray %0d (slot %0d) leaf %0d: seen %016h, expected %016h",
+                     case_name[bank], sched_ray[index], slot,
+                     ray_pointer[index] - ray_first[bank * MaxRays + sched_ray[index]],
+                     word, {line[63:8], 1'b0, sched_tag[index][6:0]}));
+      return;
+    end
+    ray_pointer[index]++;
+    if (leaf_waiting[slot]) fail($sformatf("slot %0d sent a leaf before the hit return of its last one", slot));
+    leaf_waiting[slot] = 1'b1;
+    outstanding_leaves++;
+    if (outstanding_leaves > outstanding_max) outstanding_max = outstanding_leaves;
+    if (outstanding_leaves > LeafCredits)
+      fail($sformatf("%0d leaves are waiting for hit returns, the credits allow %0d", outstanding_leaves, LeafCredits));
+    shadow_leaves++;
+    if (!hresetn) fabric_leaves++;
+
+    // answer
+    offset = int'(word[39:16]);
+    if (offset >= case_answers[bank]) begin
+      fail($sformatf("leaf %016h: offset %0d has no answer in case %s", word, offset, case_name[bank]));
+      return;
+    end
+    answer = answer_mem[bank * MaxAnswers + offset];
+    tri_push({junk_on ? 6'(rand_clk()) : 6'b0, answer[33:32], answer[31:0], word[7:0]},
+             clk_range(tri_lat_min, tri_lat_max), 1'b0);
+    if (l1_hold_on_term && answer[33]) l1_hold_new = 1'b1;
+  endtask
+
+  task automatic take_done(input logic [31:0] tag);
+    int          slot = int'(tag[6:0]);
+    int          index, bank;
+    logic [99:0] line;
+    if (slot_count[slot] == 0) begin
+      fail($sformatf("done word %08h for slot %0d, which holds no ray", tag, slot));
+      return;
+    end
+    index = slot_queue[slot][0];
+    bank  = sched_bank[index];
+    line  = expect_mem[bank * MaxExpect + ray_pointer[index]];
+    if (tag != sched_tag[index]) begin
+      fail($sformatf("done word %08h, slot %0d holds %s ray %0d with tag %08h",
+                     tag, slot, case_name[bank], sched_ray[index], sched_tag[index]));
+      return;
+    end
+    if (line[99:96] != 4'd2) begin
+      fail($sformatf("%s ray %0d (slot %0d) retired before leaf %0d, expected %016h",
+                     case_name[bank], sched_ray[index], slot,
+                     ray_pointer[index] - ray_first[bank * MaxRays + sched_ray[index]], line[63:0]));
+      return;
+    end
+    if (leaf_waiting[slot]) fail($sformatf("slot %0d retired while its leaf waits for a hit return", slot));
+    ray_pointer[index] += 2;
+    ray_state[index] = RayDone;
+    for (int k = 1; k < slot_count[slot]; k++) slot_queue[slot][k - 1] = slot_queue[slot][k];
+    slot_count[slot]--;
+    rays_done++;
+    shadow_dones++;
+    shadow_visits += ray_visits[bank * MaxRays + sched_ray[index]];
+    last_done_cycle = cycle;
+    if (!hresetn) fabric_dones++;
+  endtask
+
+  task automatic take_request(input logic [23:0] addr);
+    int           slot = -1;
+    int           current = 0;
+    logic [255:0] node;
+    logic         found = 1'b0;
+    for (int i = 0; i < MaxPending; i++) begin
+      if (!pend_valid[i]) begin
+        if (slot < 0) slot = i;
+      end else if (!pend_injected[i] && pend_epoch[i] == epoch) begin
+        current++;
+        if (pend_addr[i] == addr)
+          fail($sformatf("second fill request for %06h while the first is outstanding", addr));
+      end
+    end
+    if (current >= MissEntries)
+      fail($sformatf("fill request for %06h with %0d fills outstanding, the miss table has %0d entries",
+                     addr, current, MissEntries));
+    if (slot < 0) begin
+      fail("L1 model: too many responses pending");
+      return;
+    end
+    if (first_req_armed && addr != first_req_addr)
+      fail($sformatf("first fill request after the cache was cleared is %06h, expected the root at %06h",
+                     addr, first_req_addr));
+    first_req_armed = 1'b0;
+
+    // look up the node tables that the L1 holds
+    for (int which = 0; which < 2; which++) begin
+      logic [23:0] index = addr - region_base[which];
+      if (!found && region_on[which] && int'(index) < case_nodes[region_bank[which]]) begin
+        node  = case_node(region_bank[which], int'(index));
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("fill request for %06h, outside the node table", addr));
+      return;
+    end
+    if (junk_on) node[255:249] = 7'(rand_clk());
+
+    pend_valid[slot] = 1'b1;
+    pend_addr[slot]  = addr;
+    pend_node[slot]  = node;
+    pend_due[slot]   = cycle + clk_range(l1_lat_min, l1_lat_max);
+    pend_seq[slot]   = pend_next_seq;
+    pend_next_seq    = pend_next_seq + 1;
+    pend_epoch[slot] = epoch;
+    pend_held[slot]  = l1_hold_new;
+    pend_injected[slot] = 1'b0;
+    pend_oldgen[slot]   = 1'b0;
+    pend_count++;
+    shadow_requests++;
+    last_request_cycle = cycle;
+  endtask
+
+  function automatic int l1_pick();
+    int best = -1;
+    for (int i = 0; i < MaxPending; i++) begin
+      if (!pend_valid[i] || pend_held[i]) continue;
+      if (l1_in_order) begin
+        if (best < 0 || pend_seq[i] < pend_seq[best]) best = i;
+      end else if (pend_due[i] <= cycle) begin
+        if (best < 0 || pend_due[i] < pend_due[best] || (pend_due[i] == pend_due[best] && pend_seq[i] < pend_seq[best]))
+          best = i;
+      end
+    end
+    if (best >= 0 && pend_due[best] > cycle) best = -1;
+    return best;
+  endfunction
+
+  function automatic int tri_pick();
+    int best = -1;
+    for (int i = 0; i < MaxAnswerQ; i++)
+      if (tri_valid[i] && tri_due[i] <= cycle)
+        if (best < 0 || tri_due[i] < tri_due[best] || (tri_due[i] == tri_due[best] && tri_seq[i] < tri_seq[best]))
+          best = i;
+    return best;
+  endfunction
+
+  always @(posedge clk) begin : agents
+    logic ray_taken, leaf_taken, done_taken, req_taken, rsp_taken;
+    logic may_offer;
+    int   pick;
+
+    cycle = cycle + 1;
+
+    // reset of the main domain
+    if (!rst_n) begin
+      rst_low_edges++;
+      rst_high_edges = 0;
+    end else begin
+      rst_high_edges++;
+      rst_low_edges = 0;
+    end
+    if (rst_low_edges == 8) begin
+      clk_judge = 1'b1;
+      main_reset_flush();
+    end
+    if (rst_low_edges >= 8 && (ray_in_ready || node_rsp_ready || leaf_valid || ray_done_valid || node_req_valid))
+      fail($sformatf("while rst_n is low: ray_in_ready %b node_rsp_ready %b leaf_valid %b ray_done_valid %b node_req_valid %b",
+                     ray_in_ready, node_rsp_ready, leaf_valid, ray_done_valid, node_req_valid));
+
+    // senders hold valid and data until the transfer
+    if (clk_judge && rst_n && prev_rst_n) begin
+      if (prev_leaf_valid && !prev_leaf_ready && (!leaf_valid || leaf_data != prev_leaf_data))
+        fail($sformatf("leaf %016h withdrawn or changed before leaf_ready", prev_leaf_data));
+      if (prev_done_valid && !prev_done_ready && (!ray_done_valid || ray_done_data != prev_done_data))
+        fail($sformatf("done word %08h withdrawn or changed before ray_done_ready", prev_done_data));
+      if (prev_req_valid && !prev_req_ready && (!node_req_valid || node_req_addr != prev_req_addr))
+        fail($sformatf("fill request %06h withdrawn or changed before node_req_ready", prev_req_addr));
+    end
+    if (clk_judge && enable_known == 0 && ray_in_ready)
+      fail("ray_in_ready is high while ENABLE is 0");
+
+    // transfers
+    ray_taken  = clk_judge && ray_in_valid && ray_in_ready;
+    leaf_taken = clk_judge && leaf_valid && leaf_ready;
+    done_taken = clk_judge && ray_done_valid && ray_done_ready;
+    req_taken  = clk_judge && node_req_valid && node_req_ready;
+    rsp_taken  = clk_judge && node_rsp_valid && node_rsp_ready;
+    if (trace) begin
+      if (ray_taken) note($sformatf("ray %08h in", ray_in_data[255:224]));
+      if (leaf_taken) note($sformatf("leaf %016h", leaf_data));
+      if (done_taken) note($sformatf("done %08h", ray_done_data));
+      if (req_taken) note($sformatf("request %06h", node_req_addr));
+      if (rsp_taken) note($sformatf("response %06h", node_rsp_data[279:256]));
+      if (hit_valid && clk_judge) note($sformatf("hit return %012h", hit_data));
+    end
+    if (ray_taken) accept_ray();
+    if (leaf_taken) take_leaf(leaf_data);
+    if (done_taken) take_done(ray_done_data);
+    if (req_taken) take_request(node_req_addr);
+    if (rsp_taken) begin
+      if (!pend_oldgen[pend_present] && pend_epoch[pend_present] == epoch) shadow_fills++;
+      pend_valid[pend_present] = 1'b0;
+      pend_count--;
+      pend_present = -1;
+    end
+    if (hit_valid && clk_judge) begin
+      if (hit_spurious) begin
+        shadow_dropped++;
+      end else if (hit_epoch == epoch) begin
+        outstanding_leaves--;
+        leaf_waiting[hit_data[6:0]] = 1'b0;
+        if (hit_data[40]) shadow_hitflags++;
+      end
+    end
+    if (ray_taken || leaf_taken || done_taken || req_taken || rsp_taken) last_progress = cycle;
+    if (progress_limit > 0 && (rays_active() > 0 || src_offering) && cycle - last_progress > progress_limit)
+      fail($sformatf("no transfer on any port for %0d cycles with %0d rays in the tile", progress_limit, rays_active()));
+
+    // ray source
+    if (ray_taken) src_offering = 1'b0;
+    if (!src_offering && src_go && clk_judge && src_pos < sched_count) begin
+      if (src_serial) may_offer = rays_active() == 0 && cycle >= last_done_cycle + sched_delay[src_pos];
+      else            may_offer = cycle >= last_accept_cycle + sched_delay[src_pos];
+      if (may_offer) begin
+        src_offering = 1'b1;
+        ray_in_data <= {sched_tag[src_pos], 224'(case_ray(sched_bank[src_pos], sched_ray[src_pos]))};
+      end
+    end
+    if (!src_offering) ray_in_data <= junk_on ? junk256() : '0;
+    ray_in_valid <= src_offering;
+
+    // L1
+    node_req_ready <= !req_hold && clk_chance(req_ready_pct);
+    if (pend_present < 0) pend_present = l1_pick();
+    if (pend_present >= 0) begin
+      node_rsp_valid <= 1'b1;
+      node_rsp_data  <= {pend_addr[pend_present], pend_node[pend_present]};
+    end else begin
+      node_rsp_valid <= 1'b0;
+      node_rsp_data  <= junk_on ? {24'(rand_clk()), junk256()} : '0;
+    end
+
+    // triangle unit
+    pick = tri_pick();
+    if (pick >= 0) begin
+      hit_valid    <= 1'b1;
+      hit_data     <= tri_word[pick];
+      hit_spurious  = tri_spurious[pick];
+      hit_epoch     = tri_epoch[pick];
+      tri_valid[pick] = 1'b0;
+      tri_count--;
+    end else begin
+      hit_valid <= 1'b0;
+      hit_data  <= junk_on ? {16'(rand_clk()), rand_clk()} : '0;
+    end
+
+    // sinks
+    leaf_ready     <= !leaf_hold && clk_chance(leaf_ready_pct);
+    ray_done_ready <= !done_hold && clk_chance(done_ready_pct);
+
+    prev_rst_n      = rst_n;
+    prev_leaf_valid = leaf_valid;
+    prev_leaf_ready = leaf_ready;
+    prev_leaf_data  = leaf_data;
+    prev_done_valid = ray_done_valid;
+    prev_done_ready = ray_done_ready;
+    prev_done_data  = ray_done_data;
+    prev_req_valid  = node_req_valid;
+    prev_req_ready  = node_req_ready;
+    prev_req_addr   = node_req_addr;
+  end
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  logic [11:0] cmd_addr   [MaxCommands];
+  logic        cmd_write  [MaxCommands];
+  logic [2:0]  cmd_size   [MaxCommands];
+  logic [1:0]  cmd_trans  [MaxCommands];
+  logic        cmd_sel    [MaxCommands];
+  logic        cmd_pipe   [MaxCommands];
+  int          cmd_hold   [MaxCommands];
+  logic [31:0] cmd_wdata  [MaxCommands];
+  logic [31:0] cmd_rdata  [MaxCommands];
+  int          cmd_status [MaxCommands];
+  int          cmd_count  = 0;
+  int          cmd_issue  = 0;
+  int          addr_index = -1;
+  int          data_index = -1;
+  logic        error_first = 1'b0;
+  int          data_waits  = 0;
+  int          hold_left   = 0;
+  int          hrst_low_edges  = 0;
+  int          hrst_high_edges = 0;
+  logic        ahb_judge   = 1'b0;
+
+  task automatic ahb_idle_drive();
+    ahb_htrans <= TransIdle;
+    if (junk_on) begin
+      ahb_hsel   <= 1'(rand_hclk());
+      ahb_haddr  <= 12'(rand_hclk());
+      ahb_hwrite <= 1'(rand_hclk());
+      ahb_hsize  <= 3'(rand_hclk());
+    end else begin
+      ahb_hsel   <= 1'b0;
+      ahb_haddr  <= '0;
+      ahb_hwrite <= 1'b0;
+      ahb_hsize  <= 3'd2;
+    end
+  endtask
+
+  always @(posedge hclk) begin : ahb_master
+    logic bus_ready;
+
+    if (!hresetn) begin
+      hrst_low_edges++;
+      hrst_high_edges = 0;
+      if (hrst_low_edges >= 4) ahb_judge = 1'b1;
+      if (hrst_low_edges >= 4 && !ahb_hreadyout) fail("ahb_hreadyout is low while hresetn is asserted");
+
+      // the master is reset too, so every access in progress is abandoned
+      if (addr_index >= 0) cmd_status[addr_index] = CmdAbandoned;
+      if (data_index >= 0) cmd_status[data_index] = CmdAbandoned;
+      for (int i = cmd_issue; i < cmd_count; i++) cmd_status[i] = CmdAbandoned;
+      cmd_issue = cmd_count;
+      addr_index = -1;
+      data_index = -1;
+      hold_left  = 0;
+      hready_block <= 1'b0;
+      ahb_idle_drive();
+      ahb_hwdata <= junk_on ? rand_hclk() : '0;
+    end else begin
+      hrst_low_edges = 0;
+      hrst_high_edges++;
+      bus_ready = ahb_hready;
+
+      // data phase
+      if (data_index >= 0) begin
+        if (ahb_hreadyout) begin
+          if (ahb_hresp && !error_first) fail($sformatf("ERROR response to %03h without its first cycle", cmd_addr[data_index]));
+          if (!ahb_hresp && error_first) fail($sformatf("first ERROR cycle for %03h followed by OKAY", cmd_addr[data_index]));
+          cmd_rdata[data_index]  = ahb_hrdata;
+          cmd_status[data_index] = ahb_hresp ? CmdError : CmdOkay;
+          data_index = -1;
+        end else begin
+          if (error_first) fail($sformatf("first ERROR cycle for %03h not followed by the second", cmd_addr[data_index]));
+          error_first = ahb_hresp;
+          data_waits++;
+          if (data_waits > 200) fail($sformatf("access to %03h held for 200 hclk cycles", cmd_addr[data_index]));
+        end
+      end else if (ahb_judge && hrst_high_edges > 3 && (!ahb_hreadyout || ahb_hresp)) begin
+        fail($sformatf("slave shows hreadyout %b hresp %b with no transfer in its data phase", ahb_hreadyout, ahb_hresp));
+      end
+
+      // address phase taken
+      if (bus_ready && addr_index >= 0) begin
+        if (cmd_sel[addr_index] && cmd_trans[addr_index][1]) begin
+          data_index  = addr_index;
+          error_first = 1'b0;
+          data_waits  = 0;
+          cmd_status[data_index] = CmdData;
+          ahb_hwdata <= cmd_write[data_index] ? cmd_wdata[data_index] : (junk_on ? rand_hclk() : 32'h0);
+        end else begin
+          cmd_status[addr_index] = CmdNoTransfer;
+        end
+        addr_index = -1;
+      end else if (data_index < 0 && addr_index < 0 && junk_on) begin
+        ahb_hwdata <= rand_hclk();
+      end
+
+      // another slave's wait states
+      if (hold_left > 0) begin
+        hold_left--;
+        if (hold_left == 0) hready_block <= 1'b0;
+      end
+
+      // next address phase
+      if (addr_index < 0 && cmd_issue < cmd_count && (data_index < 0 || cmd_pipe[cmd_issue])) begin
+        addr_index = cmd_issue;
+        cmd_issue  = cmd_issue + 1;
+        cmd_status[addr_index] = CmdAddress;
+        ahb_hsel   <= cmd_sel[addr_index];
+        ahb_haddr  <= cmd_addr[addr_index];
+        ahb_htrans <= cmd_trans[addr_index];
+        ahb_hwrite <= cmd_write[addr_index];
+        ahb_hsize  <= cmd_size[addr_index];
+        if (cmd_hold[addr_index] > 0) begin
+          hold_left = cmd_hold[addr_index];
+          hready_block <= 1'b1;
+        end
+      end else if (addr_index < 0) begin
+        ahb_idle_drive();
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic ahb_push(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                          input logic [2:0] size, input logic [1:0] trans, input logic sel,
+                          input logic pipe, input int hold, output int index);
+    if (cmd_count >= MaxCommands) fail("AHB command list is full");
+    index = cmd_count;
+    cmd_addr[index]   = addr;
+    cmd_write[index]  = write;
+    cmd_wdata[index]  = wdata;
+    cmd_size[index]   = size;
+    cmd_trans[index]  = trans;
+    cmd_sel[index]    = sel;
+    cmd_pipe[index]   = pipe;
+    cmd_hold[index]   = hold;
+    cmd_status[index] = CmdQueued;
+    cmd_rdata[index]  = '0;
+    cmd_count++;
+  endtask
+
+  task automatic ahb_wait(input int index);
+    while (cmd_status[index] < CmdOkay) @(posedge hclk);
+  endtask
+
+  task automatic ahb_do(input logic write, input logic [11:0] addr, input logic [31:0] wdata, input logic [2:0] size,
+                        output logic [31:0] rdata, output int status);
+    int index;
+    ahb_push(write, addr, wdata, size, TransNonseq, 1'b1, 1'b0, 0, index);
+    ahb_wait(index);
+    rdata  = cmd_rdata[index];
+    status = cmd_status[index];
+  endtask
+
+  function automatic string reg_name(input logic [11:0] addr);
+    case (addr)
+      RegCtrl:    return "CTRL";
+      RegCmd:     return "CMD";
+      RegBase:    return "BASE";
+      RegStatus:  return "STATUS";
+      RegCycles:  return "CYCLES";
+      RegVisits:  return "VISITS";
+      RegPasses:  return "PASSES";
+      RegMisses:  return "MISSES";
+      RegFills:   return "FILLS";
+      RegLeaves:  return "LEAVES";
+      RegRetired: return "RETIRED";
+      RegHits:    return "HITS";
+      RegDropped: return "DROPPED";
+      RegId:      return "ID";
+      default:    return $sformatf("%03h", addr);
+    endcase
+  endfunction
+
+  // what an access must end with
+  localparam int ExpectAny   = 0;
+  localparam int ExpectOkay  = 1;
+  localparam int ExpectValue = 2;
+  localparam int ExpectError = 3;
+
+  task automatic judge_access(input logic write, input logic [11:0] addr, input logic [2:0] size,
+                                       input int expect_kind, input logic [31:0] value,
+                                       input logic [31:0] rdata, input int status);
+    string what = $sformatf("%s of %s with hsize %0d", write ? "write" : "read", reg_name(addr), size);
+    if (expect_kind == ExpectAny && status != CmdOkay && status != CmdError)
+      fail($sformatf("%s ended with status %0d", what, status));
+    if ((expect_kind == ExpectOkay || expect_kind == ExpectValue) && status != CmdOkay)
+      fail($sformatf("%s got %s, expected OKAY", what, status == CmdError ? "ERROR" : "no response"));
+    if (expect_kind == ExpectError && status != CmdError)
+      fail($sformatf("%s got %s, expected ERROR", what, status == CmdOkay ? "OKAY" : "no response"));
+    if (expect_kind == ExpectValue && rdata != value)
+      fail($sformatf("%s reads %08h, expected %08h", reg_name(addr), rdata, value));
+  endtask
+
+  // ==========================================================================
+  // Sequencer steps
+  // ==========================================================================
+
+  // Every step runs in one server process, so that its code is compiled once
+  // and not again at each place a test uses it.
+  localparam int StepAccess    = 1;
+  localparam int StepEnable    = 2;
+  localparam int StepPowerOn   = 3;
+  localparam int StepResetRegs = 4;
+  localparam int StepSetup     = 5;
+  localparam int StepWaitRays  = 6;
+  localparam int StepQuiet     = 7;
+  localparam int StepCounters  = 8;
+  localparam int StepFrozen    = 9;
+  localparam int StepResident  = 10;
+  localparam int StepCycles    = 11;
+  localparam int StepLoad      = 12;
+  localparam int StepPass      = 13;
+
+  int          step_code;
+  int          step_arg [4];
+  string       step_text;
+  logic        access_write;
+  logic [11:0] access_addr;
+  logic [31:0] access_data;
+  logic [2:0]  access_size;
+  int          access_expect;
+  logic [31:0] step_rdata;
+  int          step_status;
+  int          step_posted = 0;
+  int          step_served = 0;
+
+  task automatic step(input int code, input int arg0 = 0, input int arg1 = 0);
+    step_code   = code;
+    step_arg[0] = arg0;
+    step_arg[1] = arg1;
+    step_posted = step_posted + 1;
+    wait (step_served == step_posted);
+  endtask
+
+  task automatic access(input logic write, input logic [11:0] addr, input logic [31:0] data,
+                        input logic [2:0] size, input int expect_kind);
+    access_write  = write;
+    access_addr   = addr;
+    access_data   = data;
+    access_size   = size;
+    access_expect = expect_kind;
+    step(StepAccess);
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    access(1'b0, addr, '0, 3'd2, ExpectOkay);
+    data = step_rdata;
+  endtask
+
+  task automatic reg_check(input logic [11:0] addr, input logic [31:0] expected);
+    access(1'b0, addr, expected, 3'd2, ExpectValue);
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    access(1'b1, addr, data, 3'd2, ExpectOkay);
+  endtask
+
+  task automatic expect_error(input logic write, input logic [11:0] addr, input logic [31:0] data, input logic [2:0] size);
+    access(write, addr, data, size, ExpectError);
+  endtask
+
+  task automatic any_response(input logic write, input logic [11:0] addr, input logic [31:0] data);
+    access(write, addr, data, 3'd2, ExpectAny);
+  endtask
+
+  task automatic set_enable(input logic on);
+    step(StepEnable, int'(on));
+  endtask
+
+  task automatic power_on();
+    step(StepPowerOn);
+  endtask
+
+  task automatic check_reset_values();
+    step(StepResetRegs);
+  endtask
+
+  task automatic tile_setup(input logic [23:0] base);
+    step(StepSetup, int'(base));
+  endtask
+
+  task automatic wait_rays(input int limit);
+    step(StepWaitRays, limit);
+  endtask
+
+  task automatic wait_quiet(input int limit);
+    step(StepQuiet, limit);
+  endtask
+
+  task automatic check_counters(input logic exact_fills, input logic bound_passes);
+    step(StepCounters, int'(exact_fills), int'(bound_passes));
+  endtask
+
+  task automatic check_counters_frozen(input int wait_cycles);
+    step(StepFrozen, wait_cycles);
+  endtask
+
+  task automatic check_status_resident();
+    step(StepResident);
+  endtask
+
+  task automatic check_cycles_over(input int length);
+    step(StepCycles, length);
+  endtask
+
+  task automatic load_case(input int bank, input string name);
+    step_text = name;
+    step(StepLoad, bank);
+  endtask
+
+  task automatic finish_pass();
+    step(StepPass);
+  endtask
+
+  task automatic clk_wait(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic hclk_wait(input int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  task automatic defaults();
+    leaf_ready_pct  = 100;
+    done_ready_pct  = 100;
+    req_ready_pct   = 100;
+    leaf_hold       = 1'b0;
+    done_hold       = 1'b0;
+    req_hold        = 1'b0;
+    l1_lat_min      = 8;
+    l1_lat_max      = 8;
+    l1_in_order     = 1'b1;
+    l1_hold_new     = 1'b0;
+    l1_hold_on_term = 1'b0;
+    tri_lat_min     = 20;
+    tri_lat_max     = 20;
+    junk_on         = 1'b0;
+    src_serial      = 1'b0;
+    progress_limit  = 4000;
+  endtask
+
+  // ==========================================================================
+  // Step server
+  // ==========================================================================
+
+  logic [11:0] counter_regs [9] = '{RegCycles, RegVisits, RegPasses, RegMisses, RegFills,
+                                    RegLeaves, RegRetired, RegHits, RegDropped};
+  logic [31:0] counter_values [9];
+
+  // the one place that reads a register for the server's own steps
+  task automatic serve_read(input logic [11:0] addr, output logic [31:0] data);
+    int status;
+    ahb_do(1'b0, addr, '0, 3'd2, data, status);
+    judge_access(1'b0, addr, 3'd2, ExpectOkay, '0, data, status);
+  endtask
+
+  task automatic serve_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    int          status;
+    ahb_do(1'b1, addr, data, 3'd2, unused, status);
+    judge_access(1'b1, addr, 3'd2, ExpectOkay, '0, unused, status);
+  endtask
+
+  task automatic serve_counters();
+    for (int i = 0; i < 9; i++) serve_read(counter_regs[i], counter_values[i]);
+  endtask
+
+  task automatic serve_status(input logic [31:0] expected);
+    logic [31:0] status;
+    serve_read(RegStatus, status);
+    if (status != expected) fail($sformatf("STATUS reads %08h, expected %08h with %0d rays in the tile", status, expected, rays_active()));
+  endtask
+
+  initial begin : step_server
+    logic [31:0] value, earlier, visits, passes, misses, fills;
+    longint      start, first_at;
+    int          limit;
+
+    forever begin
+      wait (step_served != step_posted);
+      case (step_code)
+
+        StepAccess: begin
+          ahb_do(access_write, access_addr, access_data, access_size, step_rdata, step_status);
+          judge_access(access_write, access_addr, access_size, access_expect, access_data, step_rdata, step_status);
+        end
+
+        StepEnable: begin
+          enable_known = 2;
+          serve_write(RegCtrl, 32'(step_arg[0]));
+          enable_known = step_arg[0];
+        end
+
+        StepPowerOn: begin
+          rst_n   = 1'b0;
+          hresetn = 1'b0;
+          repeat (30) @(posedge clk);
+          @(negedge hclk) hresetn = 1'b1;
+          repeat (7) @(posedge clk);
+          @(negedge clk) rst_n = 1'b1;
+          repeat (8) @(posedge hclk);
+          if (!clk_judge || !ahb_judge) fail("reset did not act");
+        end
+
+        StepResetRegs: begin
+          serve_read(RegCtrl, value);
+          if (value != 0) fail($sformatf("CTRL reads %08h after reset", value));
+          serve_read(RegBase, value);
+          if (value != 0) fail($sformatf("BASE reads %08h after reset", value));
+          serve_status(32'h0);
+          serve_counters();
+          for (int i = 0; i < 9; i++)
+            if (counter_values[i] != 0) fail($sformatf("%s reads %0d after reset", reg_name(counter_regs[i]), counter_values[i]));
+          serve_read(RegId, value);
+          if (value != IdValue) fail($sformatf("ID reads %08h, expected %08h", value, IdValue));
+        end
+
+        StepSetup: begin
+          serve_read(RegId, value);
+          if (value != IdValue) fail($sformatf("ID reads %08h, expected %08h", value, IdValue));
+          serve_write(RegBase, 32'(step_arg[0]));
+          serve_read(RegBase, value);
+          if (value != 32'(step_arg[0])) fail($sformatf("BASE reads %08h after a write of %08h", value, step_arg[0]));
+          serve_write(RegCmd, 32'h3);
+          zero_shadows();
+          enable_known = 2;
+          serve_write(RegCtrl, 32'h1);
+          enable_known = 1;
+        end
+
+        StepWaitRays, StepQuiet: begin
+          limit = step_arg[0];
+          start = cycle;
+          while (src_pos < sched_count || rays_active() > 0) begin
+            @(posedge clk);
+            if (cycle - start > limit)
+              fail($sformatf("rays not finished after %0d cycles: %0d of %0d offered, %0d in the tile",
+                             limit, src_pos, sched_count, rays_active()));
+          end
+          if (step_code == StepQuiet) begin
+            start = cycle;
+            while (pend_count > pending_held() || tri_count > 0 || leaf_valid || ray_done_valid || node_req_valid) begin
+              @(posedge clk);
+              if (cycle - start > 2000) fail("tile did not settle after its rays retired");
+            end
+            repeat (40) @(posedge clk);
+            serve_status(32'h0);
+          end
+        end
+
+        StepCounters: begin
+          serve_counters();
+          visits = counter_values[1];
+          passes = counter_values[2];
+          misses = counter_values[3];
+          fills  = counter_values[4];
+          if (visits != 32'(shadow_visits)) fail($sformatf("VISITS reads %0d, the rays retired made %0d visits", visits, shadow_visits));
+          if (counter_values[5] != 32'(shadow_leaves)) fail($sformatf("LEAVES reads %0d, %0d leaves were sent", counter_values[5], shadow_leaves));
+          if (counter_values[6] != 32'(shadow_dones)) fail($sformatf("RETIRED reads %0d, %0d rays retired", counter_values[6], shadow_dones));
+          if (counter_values[7] != 32'(shadow_hitflags)) fail($sformatf("HITS reads %0d, %0d hit returns had the hit flag", counter_values[7], shadow_hitflags));
+          if (counter_values[8] != 32'(shadow_dropped)) fail($sformatf("DROPPED reads %0d, %0d hit returns had no leaf", counter_values[8], shadow_dropped));
+          if (step_arg[0] != 0 ? fills != 32'(shadow_fills) : fills > 32'(shadow_fills))
+            fail($sformatf("FILLS reads %0d, %0d responses were for the current cache", fills, shadow_fills));
+          if (misses < 32'(shadow_requests)) fail($sformatf("MISSES reads %0d below the %0d fill requests", misses, shadow_requests));
+          if (passes < visits + misses) fail($sformatf("PASSES %0d is below VISITS %0d plus MISSES %0d", passes, visits, misses));
+          if (step_arg[1] != 0 && outstanding_max <= LeafCredits / 2 && passes > visits + misses + 32'(shadow_dones))
+            fail($sformatf("PASSES %0d exceeds VISITS %0d, MISSES %0d and one pass per retired ray", passes, visits, misses));
+          note($sformatf("counters: VISITS %0d PASSES %0d MISSES %0d FILLS %0d LEAVES %0d RETIRED %0d HITS %0d DROPPED %0d",
+                         visits, passes, misses, fills, shadow_leaves, shadow_dones, shadow_hitflags, shadow_dropped));
+        end
+
+        StepFrozen: begin
+          logic [31:0] first_values [9];
+          serve_counters();
+          first_values = counter_values;
+          repeat (step_arg[0]) @(posedge clk);
+          serve_counters();
+          for (int i = 0; i < 9; i++)
+            if (counter_values[i] != first_values[i])
+              fail($sformatf("%s moved from %0d to %0d while the tile was stopped",
+                             reg_name(counter_regs[i]), first_values[i], counter_values[i]));
+        end
+
+        // rays still waiting in the skid buffer are not resident
+        StepResident: begin
+          limit = 0;
+          for (int slot = 0; slot < NumSlots; slot++) if (slot_count[slot] > 0) limit++;
+          serve_status({7'h0, 9'(limit), 15'h0, limit != 0});
+        end
+
+        // CYCLES against the bench's own count, each read at the end of its access
+        StepCycles: begin
+          serve_read(RegCycles, earlier);
+          first_at = cycle;
+          repeat (step_arg[0]) @(posedge clk);
+          serve_read(RegCycles, value);
+          if (longint'(value - earlier) < cycle - first_at - 16 || longint'(value - earlier) > cycle - first_at + 16)
+            fail($sformatf("CYCLES advanced %0d over %0d clk cycles with ENABLE set", value - earlier, cycle - first_at));
+        end
+
+        StepLoad:
+          read_case(step_arg[0], step_text);
+
+        StepPass: begin
+          if (leaf_valid || ray_done_valid) fail("a leaf or done word is left at the end");
+          $display("FIGURE cycles %0d", cycle);
+          note($sformatf("test %s done, %0d rays retired", test_name, rays_done));
+          $display("BENCH PASS");
+          $finish;
+        end
+
+        default: fail($sformatf("unknown sequencer step %0d", step_code));
+      endcase
+      step_served = step_posted;
+    end
+  end
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  task automatic test_directed();
+    load_case(0, "directed");
+    power_on();
+    check_reset_values();
+    defaults();
+    region_set(0, 0, case_base[0]);
+    tile_setup(case_base[0]);
+
+    // cold cache, every ready high
+    schedule_case(0, 0, case_rays[0], 0);
+    src_go = 1'b1;
+    wait_quiet(100000);
+    if (shadow_visits != case_visits[0]) fail("directed: visits differ from meta.hex");
+    check_counters(1'b1, 1'b1);
+
+    // warm cache needs no fill
+    reg_write(RegCmd, 32'h2);
+    zero_shadows();
+    schedule_case(0, 0, case_rays[0], 0);
+    wait_quiet(100000);
+    if (shadow_requests != 0) fail($sformatf("warm cache: %0d fill requests", shadow_requests));
+    reg_check(RegMisses, 32'h0);
+    reg_check(RegFills, 32'h0);
+    check_counters(1'b1, 1'b1);
+
+    // stalls, fills out of order
+    reg_write(RegCmd, 32'h3);
+    zero_shadows();
+    junk_on        = 1'b1;
+    l1_in_order    = 1'b0;
+    l1_lat_min     = 1;
+    l1_lat_max     = 50;
+    req_ready_pct  = 60;
+    leaf_ready_pct = 60;
+    done_ready_pct = 60;
+    tri_lat_min    = 1;
+    tri_lat_max    = 40;
+    schedule_case(0, 0, case_rays[0], 4);
+    wait_quiet(100000);
+    check_counters(1'b1, 1'b0);
+    finish_pass();
+  endtask
+
+  task automatic test_random();
+    load_case(0, "random");
+    power_on();
+    defaults();
+    region_set(0, 0, case_base[0]);
+    tile_setup(case_base[0]);
+    junk_on        = 1'b1;
+    l1_in_order    = 1'b0;
+    l1_lat_min     = 4;
+    l1_lat_max     = 120;
+    req_ready_pct  = 75;
+    leaf_ready_pct = 80;
+    done_ready_pct = 80;
+    tri_lat_min    = 1;
+    tri_lat_max    = 50;
+    schedule_case(0, 0, case_rays[0], 3);
+    src_go = 1'b1;
+    wait_quiet(400000);
+    if (shadow_visits != case_visits[0]) fail("random: visits differ from meta.hex");
+    check_counters(1'b1, 1'b0);
+    finish_pass();
+  endtask
+
+  task automatic test_stalls();
+    load_case(0, "random");
+    power_on();
+    defaults();
+    region_set(0, 0, case_base[0]);
+    tile_setup(case_base[0]);
+    junk_on        = 1'b1;
+    l1_in_order    = 1'b0;
+    l1_lat_min     = 2;
+    l1_lat_max     = 40;
+    req_ready_pct  = 50;
+    leaf_ready_pct = 50;
+    done_ready_pct = 50;
+    tri_lat_min    = 1;
+    tri_lat_max    = 30;
+    schedule_case(0, 0, case_rays[0], 0);
+    schedule_case(0, 0, case_rays[0], 0);
+    src_go = 1'b1;
+
+    // long stalls under full load
+    clk_wait(800);
+    if (rays_active() < 64) note($sformatf("stalls: only %0d rays resident", rays_active()));
+    leaf_hold = 1'b1;
+    clk_wait(1000);
+    leaf_hold = 1'b0;
+    clk_wait(300);
+    done_hold = 1'b1;
+    clk_wait(1000);
+    done_hold = 1'b0;
+    clk_wait(300);
+    leaf_hold = 1'b1;
+    done_hold = 1'b1;
+    clk_wait(1000);
+    leaf_hold = 1'b0;
+    done_hold = 1'b0;
+    req_hold  = 1'b1;
+    clk_wait(400);
+    req_hold  = 1'b0;
+    if (src_pos >= sched_count) note("stalls: every ray was offered before the stalls ended");
+
+    wait_quiet(400000);
+    if (shadow_visits != 2 * case_visits[0]) fail("stalls: visits differ from meta.hex");
+    check_counters(1'b1, 1'b0);
+    finish_pass();
+  endtask
+
+  task automatic test_thrash();
+    logic [23:0] base = 24'hFFFA00;
+    load_case(0, "thrash");
+    power_on();
+    defaults();
+    region_set(0, 0, base);
+    tile_setup(base);
+    l1_in_order    = 1'b0;
+    l1_lat_min     = 4;
+    l1_lat_max     = 60;
+    req_ready_pct  = 70;
+    junk_on        = 1'b1;
+    schedule_case(0, 0, case_rays[0], 0);
+    src_go = 1'b1;
+    wait_quiet(600000);
+    if (shadow_visits != case_visits[0]) fail("thrash: visits differ from meta.hex");
+    check_counters(1'b1, 1'b0);
+    finish_pass();
+  endtask
+
+  task automatic run_with_invalidates(input int period);
+    while (src_pos < sched_count || rays_active() > 0) begin
+      clk_wait(period);
+      reg_write(RegCmd, 32'h1);
+    end
+  endtask
+
+  task automatic test_hits();
+    load_case(0, "directed");
+    load_case(1, "random");
+    power_on();
+    defaults();
+    region_set(0, 0, case_base[0]);
+    tile_setup(case_base[0]);
+
+    // hit returns out of order, onto nodes that invalidates keep missing
+    junk_on     = 1'b1;
+    l1_in_order = 1'b0;
+    l1_lat_min  = 20;
+    l1_lat_max  = 90;
+    tri_lat_min = 1;
+    tri_lat_max = 80;
+    schedule_case(0, 0, case_rays[0], 2);
+    schedule_case(0, 0, case_rays[0], 2);
+    src_go = 1'b1;
+    run_with_invalidates(60);
+    wait_quiet(200000);
+    if (shadow_visits != 2 * case_visits[0]) fail("hits: directed visits differ from meta.hex");
+    check_counters(1'b0, 1'b0);
+
+    // second tree, cold, with invalidates in traffic
+    set_enable(1'b0);
+    region_on[0] = 1'b0;
+    region_set(1, 1, case_base[1]);
+    tile_setup(case_base[1]);
+    schedule_case(1, 0, 200, 0);
+    run_with_invalidates(150);
+    wait_quiet(400000);
+    check_counters(1'b0, 1'b0);
+    finish_pass();
+  endtask
+
+  task automatic test_reuse();
+    load_case(0, "random");
+    load_case(1, "directed");
+    power_on();
+    defaults();
+    region_set(0, 0, case_base[0]);
+    tile_setup(case_base[0]);
+    junk_on = 1'b1;
+
+    // eight slots shared by 64 rays, tag bits above the slot number vary
+    for (int ray = 0; ray < 64; ray++)
+      schedule_ray(0, ray, {25'(rand_seq()), 7'(ray % 8)}, 0);
+    src_go = 1'b1;
+    wait_quiet(200000);
+    check_counters(1'b1, 1'b0);
+
+    // every ray in one slot
+    set_enable(1'b0);
+    region_on[0] = 1'b0;
+    region_set(1, 1, case_base[1]);
+    tile_setup(case_base[1]);
+    done_ready_pct = 70;
+    for (int ray = 0; ray < case_rays[1]; ray++)
+      schedule_ray(1, ray, {25'(rand_seq()), 7'd127}, 0);
+    wait_quiet(200000);
+    if (shadow_visits != case_visits[1]) fail("reuse: directed visits differ from meta.hex");
+    check_counters(1'b1, 1'b0);
+
+    // every slot refilled as its done word leaves
+    set_enable(1'b0);
+    region_on[1] = 1'b0;
+    region_set(0, 0, case_base[0]);
+    tile_setup(case_base[0]);
+    done_ready_pct = 60;
+    schedule_case(0, 0, case_rays[0], 0);
+    wait_quiet(400000);
+    if (shadow_visits != case_visits[0]) fail("reuse: random visits differ from meta.hex");
+    check_counters(1'b1, 1'b0);
+    finish_pass();
+  endtask
+
+  // a directed ray that ends on a term return at a leaf with a skip link
+  function automatic int find_term_ray(input int bank, output logic [23:0] skip);
+    for (int ray = 0; ray < case_rays[bank]; ray++) begin
+      int          leaves = ray_leaves[bank * MaxRays + ray];
+      logic [99:0] line;
+      int          offset, owners, leaf_index;
+      logic [255:0] node;
+      if (leaves == 0) continue;
+      line   = expect_mem[bank * MaxExpect + ray_first[bank * MaxRays + ray] + leaves - 1];
+      offset = int'(line[39:16]);
+      if (offset >= case_answers[bank] || !answer_mem[bank * MaxAnswers + offset][33]) continue;
+      owners = 0;
+      for (int i = 0; i < case_nodes[bank]; i++) begin
+        node = case_node(bank, i);
+        if (node[216] && int'(node[248:225]) == offset) begin
+          owners++;
+          leaf_index = i;
+          skip = node[215:192];
+        end
+      end
+      if (owners == 1 && skip != 0 && int'(skip) > leaf_index && int'(skip) < case_nodes[bank]) return ray;
+    end
+    return -1;
+  endfunction
+
+  task automatic test_rebase();
+    logic [23:0] base_a = 24'h3F0000;
+    logic [23:0] base_b = 24'h3F0005;
+    logic [23:0] skip;
+    int          term_ray;
+    load_case(0, "directed");
+    load_case(1, "random");
+    power_on();
+    defaults();
+    region_set(0, 0, base_a);
+    tile_setup(base_a);
+
+    // BASE refused while enabled and busy, every fill held back
+    l1_in_order = 1'b0;
+    l1_lat_min  = 20;
+    l1_lat_max  = 80;
+    l1_hold_new = 1'b1;
+    schedule_case(0, 0, case_rays[0], 0);
+    src_go = 1'b1;
+    clk_wait(40);
+    expect_error(1'b1, RegBase, 32'h00AB_CDEF, 3'd2);
+    reg_check(RegBase, {8'h0, base_a});
+
+    // stopped with rays resident and fills outstanding, then invalidated
+    progress_limit = 0;
+    set_enable(1'b0);
+    clk_wait(100);
+    if (pending_held() == 0) fail("rebase: no fill outstanding when the tile was stopped");
+    if (rays_active() == 0) fail("rebase: no ray resident when the tile was stopped");
+    check_status_resident();
+    expect_error(1'b1, RegBase, 32'h00AB_CDEF, 3'd2);
+    reg_check(RegBase, {8'h0, base_a});
+    check_counters_frozen(60);
+    reg_write(RegCmd, 32'h1);
+    l1_hold_new = 1'b0;
+    l1_release();
+    progress_limit = 4000;
+    set_enable(1'b1);
+    wait_quiet(200000);
+    if (shadow_visits != case_visits[0]) fail("rebase: directed visits differ from meta.hex");
+    check_counters(1'b0, 1'b0);
+
+    // second tree over part of the first
+    set_enable(1'b0);
+    reg_write(RegBase, {8'h0, base_b});
+    reg_check(RegBase, {8'h0, base_b});
+    reg_write(RegCmd, 32'h3);
+    zero_shadows();
+    region_on[0] = 1'b0;
+    region_set(1, 1, base_b);
+    set_enable(1'b1);
+    schedule_case(1, 0, case_rays[1], 0);
+    wait_quiet(400000);
+    if (shadow_visits != case_visits[1]) fail("rebase: random visits differ from meta.hex");
+    check_counters(1'b1, 1'b0);
+    expect_error(1'b1, RegBase, 32'h0, 3'd2);
+    reg_check(RegBase, {8'h0, base_b});
+
+    // a term reissue onto a missing node leaves its fill outstanding
+    term_ray = find_term_ray(0, skip);
+    if (term_ray < 0) fail("rebase: no directed ray ends on a term return at a leaf with a skip link");
+    set_enable(1'b0);
+    reg_write(RegBase, {8'h0, base_a});
+    reg_write(RegCmd, 32'h3);
+    zero_shadows();
+    region_on[1] = 1'b0;
+    region_set(0, 0, base_a);
+    set_enable(1'b1);
+    l1_lat_min      = 10;
+    l1_lat_max      = 10;
+    l1_hold_on_term = 1'b1;
+    schedule_ray(0, term_ray, case_tag(0, term_ray), 0);
+    wait_rays(50000);
+    clk_wait(60);
+    l1_hold_on_term = 1'b0;
+    l1_hold_new     = 1'b0;
+    if (pending_held() != 1)
+      fail($sformatf("rebase: ray %0d retired on a term return at node %0d with %0d fills outstanding, expected one",
+                     term_ray, skip, pending_held()));
+    for (int i = 0; i < MaxPending; i++)
+      if (pend_valid[i] && pend_held[i] && pend_addr[i] != base_a + skip)
+        fail($sformatf("rebase: held fill is for %06h, expected %06h", pend_addr[i], base_a + skip));
+
+    // second tree moved so that its root is the outstanding address
+    set_enable(1'b0);
+    reg_check(RegStatus, 32'h0);
+    reg_write(RegBase, {8'h0, base_a + skip});
+    reg_check(RegBase, {8'h0, base_a + skip});
+    reg_write(RegCmd, 32'h3);
+    zero_shadows();
+    for (int i = 0; i < MaxPending; i++) if (pend_valid[i]) pend_oldgen[i] = 1'b1;
+    region_on[0] = 1'b0;
+    region_set(1, 1, base_a + skip);
+    l1_lat_min = 4;
+    l1_lat_max = 60;
+    set_enable(1'b1);
+    schedule_case(1, 0, case_rays[1], 0);
+    clk_wait(300);
+    l1_release();
+    wait_quiet(400000);
+    if (shadow_visits != case_visits[1]) fail("rebase: random visits differ from meta.hex after the move");
+    check_counters(1'b1, 1'b0);
+    finish_pass();
+  endtask
+
+  task automatic test_mainreset();
+    int          index, first_index, first_status, spurious, first_after, with_leaves;
+    longint      released, start;
+    load_case(0, "random");
+    power_on();
+    defaults();
+    region_set(0, 0, case_base[0]);
+    tile_setup(case_base[0]);
+    junk_on       = 1'b1;
+    l1_in_order   = 1'b0;
+    l1_lat_min    = 40;
+    l1_lat_max    = 100;
+    req_ready_pct = 80;
+    schedule_case(0, 0, case_rays[0], 0);
+    src_go = 1'b1;
+    start = cycle;
+    while (rays_done < 40 || rays_active() < NumSlots / 2 || pending_current() == 0) begin
+      @(posedge clk);
+      if (cycle - start > 50000) fail("mainreset: traffic never reached the point of the reset");
+    end
+
+    // rst_n asserted just before a write of CTRL starts its handshake, so the write waits
+    ahb_push(1'b1, RegCtrl, 32'h1, 3'd2, TransNonseq, 1'b1, 1'b0, 0, index);
+    while (cmd_status[index] < CmdAddress) @(negedge hclk);
+    rst_n = 1'b0;
+    note($sformatf("rst_n asserted with %0d rays in the tile and %0d fills outstanding", rays_active(), pending_current()));
+    ahb_wait(index);
+    if (cmd_status[index] != CmdError) fail("mainreset: access waiting on the handshake did not end with ERROR");
+
+    // every access is refused while the main domain is in reset
+    hclk_wait(6);
+    expect_error(1'b0, RegId, '0, 3'd2);
+    expect_error(1'b0, RegCtrl, '0, 3'd2);
+    expect_error(1'b1, RegCtrl, 32'h1, 3'd2);
+    expect_error(1'b1, RegBase, 32'h00123456, 3'd2);
+    expect_error(1'b0, RegStatus, '0, 3'd2);
+    expect_error(1'b0, RegVisits, '0, 3'd0);
+    while (rst_low_edges < 120) @(posedge clk);
+    if (tri_count != 0) fail("mainreset: hit returns still queued at the end of the reset");
+
+    // an access and a ray in the first cycle after
+    @(negedge clk) rst_n = 1'b1;
+    released = cycle;
+    ahb_push(1'b0, RegCtrl, '0, 3'd2, TransNonseq, 1'b1, 1'b0, 0, first_index);
+    ahb_wait(first_index);
+    first_status = cmd_status[first_index];
+    if (first_status == CmdOkay && cmd_rdata[first_index] != 32'h0) fail("mainreset: CTRL not 0 after the reset");
+    if (first_status != CmdOkay && first_status != CmdError) fail("mainreset: first access after the reset was lost");
+    if (!src_offering) fail("mainreset: no ray waiting at the port after the reset");
+    note($sformatf("first access after rst_n got %s", first_status == CmdOkay ? "OKAY" : "ERROR"));
+
+    // registers back to their reset values, stale fills and hits dropped
+    hclk_wait(8);
+    check_reset_values();
+    while (pend_count > 0) begin
+      @(posedge clk);
+      if (cycle - released > 3000) fail("mainreset: node_rsp_ready stayed low after the reset");
+    end
+    spurious = 5;
+    for (int i = 0; i < spurious; i++) tri_push({6'h0, 1'b0, 1'b1, 32'h3F80_0000, 8'(i * 9)}, i, 1'b1);
+    clk_wait(20);
+    if (ray_in_ready) fail("mainreset: ray_in_ready high before ENABLE");
+    reg_check(RegCtrl, 32'h0);
+    reg_check(RegDropped, 32'(spurious));
+
+    // lost rays are offered again, after the ray at the port
+    for (int i = 0; i < lost_count; i++)
+      schedule_ray(sched_bank[lost_list[i]], sched_ray[lost_list[i]], sched_tag[lost_list[i]], 0);
+    note($sformatf("%0d rays lost in the reset are offered again", lost_count));
+    reg_write(RegBase, {8'h0, case_base[0]});
+    first_req_addr  = case_base[0];
+    first_req_armed = 1'b1;
+    first_after = src_pos;
+    l1_in_order = 1'b1;
+    l1_lat_min  = 8;
+    l1_lat_max  = 8;
+    tri_lat_min = 1000000;
+    tri_lat_max = 1000000;
+    set_enable(1'b1);
+
+    // every leaf credit is back: hit returns are held until sixteen leaves wait for them
+    start = cycle;
+    while (outstanding_leaves < LeafCredits && cycle - start < 30000) @(posedge clk);
+    with_leaves = 0;
+    for (int i = first_after; i < sched_count; i++)
+      if (ray_state[i] != RayWaiting && ray_leaves[sched_bank[i] * MaxRays + sched_ray[i]] > 0) with_leaves++;
+    if (outstanding_leaves < LeafCredits && with_leaves >= LeafCredits)
+      fail($sformatf("mainreset: %0d leaves sent after the reset while %0d rays with leaves were offered, the credits allow %0d",
+                     outstanding_leaves, with_leaves, LeafCredits));
+    clk_wait(200);
+    tri_lat_min = 20;
+    tri_lat_max = 20;
+    for (int i = 0; i < MaxAnswerQ; i++) if (tri_valid[i]) tri_due[i] = cycle + i;
+    wait_quiet(400000);
+    if (first_req_armed) fail("mainreset: no fill request after the reset");
+    check_counters(1'b1, 1'b0);
+    finish_pass();
+  endtask
+
+  task automatic fabric_pulse(input int length);
+    @(posedge hclk);
+    #0.3;
+    hresetn = 1'b0;
+    hclk_wait(length);
+    @(negedge hclk) hresetn = 1'b1;
+
+    // Wait two edges more, because the slave's own synchronizer releases it only then.
+    hclk_wait(2);
+  endtask
+
+  task automatic test_fabricreset();
+    int          index, rays_before, leaves_before, dones_before;
+    logic [31:0] cycles_before, cycles_after, base_read;
+    load_case(0, "random");
+    power_on();
+    defaults();
+    region_set(0, 0, case_base[0]);
+    tile_setup(case_base[0]);
+    l1_in_order   = 1'b0;
+    l1_lat_min    = 4;
+    l1_lat_max    = 60;
+    schedule_case(0, 0, case_rays[0], 0);
+    src_go = 1'b1;
+    while (rays_done < 60) @(posedge clk);
+
+    // hresetn asserted while a read waits for its handshake
+    reg_read(RegCycles, cycles_before);
+    rays_before   = fabric_rays;
+    leaves_before = fabric_leaves;
+    dones_before  = fabric_dones;
+    ahb_push(1'b0, RegCycles, '0, 3'd2, TransNonseq, 1'b1, 1'b0, 0, index);
+    while (cmd_status[index] < CmdData) @(posedge hclk);
+    fabric_pulse(60);
+    if (cmd_status[index] != CmdAbandoned) fail("fabricreset: access in progress not abandoned");
+    if (fabric_leaves == leaves_before && fabric_dones == dones_before)
+      fail("fabricreset: traversal stopped while hresetn was low");
+    note($sformatf("while hresetn was low: %0d rays in, %0d leaves, %0d done words", fabric_rays - rays_before,
+                   fabric_leaves - leaves_before, fabric_dones - dones_before));
+
+    // registers kept, counters still counting
+    reg_check(RegCtrl, 32'h1);
+    reg_check(RegBase, {8'h0, case_base[0]});
+    reg_read(RegCycles, cycles_after);
+    if (cycles_after <= cycles_before + 100) fail("fabricreset: CYCLES lost its count");
+
+    // a write waiting at the reset is applied whole or not at all
+    clk_wait(200);
+    ahb_push(1'b1, RegCtrl, 32'h1, 3'd2, TransNonseq, 1'b1, 1'b0, 0, index);
+    while (cmd_status[index] < CmdData) @(posedge hclk);
+    hclk_wait(1);
+    fabric_pulse(8);
+    reg_check(RegCtrl, 32'h1);
+    wait_quiet(400000);
+    if (shadow_visits != case_visits[0]) fail("fabricreset: visits differ from meta.hex");
+    check_counters(1'b1, 1'b0);
+
+    set_enable(1'b0);
+    ahb_push(1'b1, RegBase, 32'h00A5C3E1, 3'd2, TransNonseq, 1'b1, 1'b0, 0, index);
+    while (cmd_status[index] < CmdData) @(posedge hclk);
+    hclk_wait(2);
+    fabric_pulse(6);
+    reg_read(RegBase, base_read);
+    if (base_read != {8'h0, case_base[0]} && base_read != 32'h00A5C3E1)
+      fail($sformatf("fabricreset: BASE reads %08h after a write cut by the reset", base_read));
+    reg_check(RegCtrl, 32'h0);
+    finish_pass();
+  endtask
+
+  task automatic test_idle();
+    logic [31:0] passes_before, passes_after, fills_before;
+    longint      start;
+    int          last;
+    load_case(0, "directed");
+    power_on();
+    defaults();
+    region_set(0, 0, case_base[0]);
+    tile_setup(case_base[0]);
+    schedule_case(0, 0, case_rays[0], 0);
+    src_go = 1'b1;
+    wait_quiet(100000);
+
+    // the last done word held across a long wait
+    done_hold = 1'b1;
+    last = 0;
+    for (int ray = 1; ray < case_rays[0]; ray++) if (ray_leaves[ray] > ray_leaves[last]) last = ray;
+    schedule_ray(0, last, case_tag(0, last), 0);
+    start = cycle;
+    while (!ray_done_valid) begin
+      @(posedge clk);
+      if (cycle - start > 20000) fail("idle: the held ray never retired");
+    end
+    progress_limit = 0;
+    clk_wait(200);
+    check_status_resident();
+    clk_wait(2500);
+    if (!ray_done_valid || rays_active() != 1) fail("idle: done word lost while ray_done_ready was low");
+    done_hold = 1'b0;
+    progress_limit = 4000;
+    wait_quiet(10000);
+
+    // long idle with the tile enabled
+    reg_read(RegPasses, passes_before);
+    check_cycles_over(2500);
+    reg_read(RegPasses, passes_after);
+    if (passes_after != passes_before) fail("idle: passes issued with no ray in the tile");
+
+    // wake-up, a ray offered in the first cycle after each gap
+    src_serial = 1'b1;
+    for (int gap = 0; gap < 12; gap++)
+      schedule_ray(0, gap % case_rays[0], case_tag(0, gap % case_rays[0]), gap < 8 ? gap : gap * 37);
+    wait_quiet(100000);
+
+    // cold wake-up, stray fill and hit return while idle
+    reg_read(RegFills, fills_before);
+    l1_inject(case_base[0] + 24'h00F000);
+    clk_wait(50);
+    reg_check(RegFills, fills_before);
+    tri_push({6'h0, 1'b0, 1'b0, 32'h0, 8'd77}, 0, 1'b1);
+    clk_wait(20);
+    reg_write(RegCmd, 32'h1);
+    clk_wait(300);
+    first_req_addr  = case_base[0];
+    first_req_armed = 1'b1;
+    schedule_case(0, 0, case_rays[0], 0);
+    wait_quiet(100000);
+    if (first_req_armed) fail("idle: no fill request after INVALIDATE");
+    src_serial = 1'b0;
+    check_counters(1'b1, 1'b0);
+    finish_pass();
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] data, visits_before;
+    int          index, second;
+    logic [11:0] unmapped [8] = '{12'h034, 12'h038, 12'h040, 12'h07C, 12'h400, 12'hFFC, 12'h002, 12'h00D};
+    load_case(0, "directed");
+    power_on();
+    defaults();
+    region_set(0, 0, case_base[0]);
+
+    // reset values, and CMD is not read back as an action
+    check_reset_values();
+    any_response(1'b0, RegCmd, '0);
+
+    // CTRL and BASE hold only their fields
+    reg_write(RegCtrl, 32'hFFFF_FFFE);
+    reg_check(RegCtrl, 32'h0);
+    reg_write(RegBase, 32'hFFFF_FFFF);
+    reg_check(RegBase, 32'h00FF_FFFF);
+    reg_write(RegBase, 32'h5AA5_A55A);
+    reg_check(RegBase, 32'h00A5_A55A);
+    reg_write(RegBase, 32'h0000_0000);
+    reg_check(RegBase, 32'h0);
+
+    // read-only registers ignore writes
+    for (logic [11:0] addr = RegStatus; addr <= RegDropped; addr += 12'h4) begin
+      any_response(1'b1, addr, 32'hFFFF_FFFF);
+      reg_check(addr, 32'h0);
+    end
+    any_response(1'b1, RegId, 32'h0);
+    reg_check(RegId, IdValue);
+
+    // ERROR for unmapped addresses and other sizes, with no effect
+    foreach (unmapped[i]) begin
+      expect_error(1'b0, unmapped[i], '0, 3'd2);
+      expect_error(1'b1, unmapped[i], 32'h1, 3'd2);
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      expect_error(1'b1, RegCtrl, 32'h1, 3'(size));
+      expect_error(1'b1, RegBase, 32'h0012_3456, 3'(size));
+      expect_error(1'b0, RegId, '0, 3'(size));
+      expect_error(1'b0, RegCtrl, '0, 3'(size));
+    end
+    reg_check(RegCtrl, 32'h0);
+    reg_check(RegBase, 32'h0);
+
+    // transfers the slave must not take
+    ahb_push(1'b1, RegCtrl, 32'h1, 3'd2, TransNonseq, 1'b0, 1'b0, 0, index);
+    ahb_wait(index);
+    ahb_push(1'b1, RegCtrl, 32'h1, 3'd2, TransIdle, 1'b1, 1'b0, 0, index);
+    ahb_wait(index);
+    ahb_push(1'b1, RegBase, 32'h1, 3'd2, TransBusy, 1'b1, 1'b0, 0, index);
+    ahb_wait(index);
+    hclk_wait(8);
+    reg_check(RegCtrl, 32'h0);
+    reg_check(RegBase, 32'h0);
+
+    // address phase held by another slave's wait states, then taken once
+    ahb_push(1'b1, RegBase, 32'h0000_0C0D, 3'd2, TransNonseq, 1'b1, 1'b0, 6, index);
+    ahb_wait(index);
+    if (cmd_status[index] != CmdOkay) fail("regs: write held by hready not taken");
+    reg_check(RegBase, 32'h0000_0C0D);
+
+    // back-to-back transfers, and SEQ taken as a transfer
+    ahb_push(1'b1, RegBase, 32'h0000_1234, 3'd2, TransNonseq, 1'b1, 1'b0, 0, index);
+    ahb_push(1'b0, RegBase, '0, 3'd2, TransNonseq, 1'b1, 1'b1, 0, second);
+    ahb_wait(second);
+    if (cmd_status[index] != CmdOkay || cmd_status[second] != CmdOkay || cmd_rdata[second] != 32'h1234)
+      fail($sformatf("regs: pipelined write and read of BASE gave %0d, %0d, %08h", cmd_status[index], cmd_status[second], cmd_rdata[second]));
+    ahb_push(1'b0, RegBase, '0, 3'd2, TransNonseq, 1'b1, 1'b0, 0, index);
+    ahb_push(1'b0, RegStatus, '0, 3'd2, TransSeq, 1'b1, 1'b1, 0, second);
+    ahb_wait(second);
+    if (cmd_status[second] != CmdOkay || cmd_rdata[index] != 32'h1234 || cmd_rdata[second] != 32'h0)
+      fail($sformatf("regs: burst read of BASE and STATUS gave %08h, %08h", cmd_rdata[index], cmd_rdata[second]));
+    ahb_push(1'b0, RegId, '0, 3'd2, TransNonseq, 1'b1, 1'b0, 0, index);
+    ahb_push(1'b1, 12'h044, 32'h1, 3'd2, TransNonseq, 1'b1, 1'b1, 0, second);
+    ahb_push(1'b0, RegBase, '0, 3'd2, TransNonseq, 1'b1, 1'b1, 0, second);
+    ahb_wait(second);
+    if (cmd_rdata[index] != IdValue || cmd_status[second - 1] != CmdError || cmd_rdata[second] != 32'h1234)
+      fail("regs: pipelined ID read, unmapped write and BASE read gave wrong results");
+
+    // CYCLES counts only while enabled
+    reg_check(RegCycles, 32'h0);
+    clk_wait(100);
+    reg_check(RegCycles, 32'h0);
+    tile_setup(case_base[0]);
+    check_cycles_over(500);
+    expect_error(1'b1, RegBase, 32'h0000_0001, 3'd2);
+    reg_check(RegBase, {8'h0, case_base[0]});
+
+    // counters against known traffic, with stray hit returns to empty slots
+    src_go = 1'b1;
+    schedule_case(0, 0, case_rays[0], 0);
+    for (int i = 0; i < 3; i++) tri_push({6'h0, 1'b0, 1'b0, 32'h4000_0000, 8'(100 + i)}, 50 + i * 40, 1'b1);
+    wait_quiet(100000);
+    if (shadow_visits != case_visits[0]) fail("regs: visits differ from meta.hex");
+    check_counters(1'b1, 1'b1);
+
+    // clearing while enabled and while disabled
+    reg_write(RegCmd, 32'h2);
+    reg_read(RegCycles, data);
+    if (data > 200) fail($sformatf("regs: CYCLES reads %0d just after CLEAR_COUNTERS", data));
+    for (logic [11:0] addr = RegVisits; addr <= RegDropped; addr += 12'h4) reg_check(addr, 32'h0);
+    set_enable(1'b0);
+    reg_write(RegCmd, 32'h2);
+    clk_wait(50);
+    reg_check(RegCycles, 32'h0);
+    zero_shadows();
+
+    // a warm rerun needs no fill, CMD writes of 0 and reads of CMD do nothing
+    set_enable(1'b1);
+    schedule_case(0, 0, case_rays[0], 0);
+    wait_quiet(100000);
+    reg_check(RegMisses, 32'h0);
+    reg_check(RegFills, 32'h0);
+    reg_read(RegVisits, visits_before);
+    reg_write(RegCmd, 32'h0);
+    any_response(1'b0, RegCmd, '0);
+    reg_check(RegVisits, visits_before);
+    check_counters(1'b1, 1'b1);
+
+    // INVALIDATE alone empties the cache and keeps the counts
+    reg_write(RegCmd, 32'h1);
+    reg_check(RegVisits, visits_before);
+    first_req_addr  = case_base[0];
+    first_req_armed = 1'b1;
+    schedule_case(0, 0, case_rays[0], 0);
+    wait_quiet(100000);
+    if (first_req_armed) fail("regs: no fill request after INVALIDATE");
+    check_counters(1'b1, 1'b1);
+
+    // both commands in one write
+    reg_write(RegCmd, 32'h3);
+    zero_shadows();
+    for (logic [11:0] addr = RegVisits; addr <= RegDropped; addr += 12'h4) reg_check(addr, 32'h0);
+    first_req_armed = 1'b1;
+    tri_lat_min = 1500;
+    tri_lat_max = 1500;
+    schedule_case(0, 0, case_rays[0], 0);
+
+    // stopped with rays resident: nothing issued, nothing counted
+    clk_wait(400);
+    progress_limit = 0;
+    set_enable(1'b0);
+    clk_wait(100);
+    if (rays_active() == 0) fail("regs: no ray resident when the tile was stopped");
+    check_status_resident();
+    check_counters_frozen(100);
+    check_status_resident();
+    progress_limit = 4000;
+    set_enable(1'b1);
+    wait_quiet(100000);
+    if (first_req_armed) fail("regs: no fill request after INVALIDATE and CLEAR_COUNTERS");
+    check_counters(1'b1, 1'b0);
+    reg_check(RegId, IdValue);
+    finish_pass();
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] visits_start, cycles_start, visits_end, cycles_end, status;
+    real         load_start, load_end, idle_start, idle_end, ratio;
+    int          resident_min, stop_pos;
+    longint      resident_sum, window_start, start;
+    load_case(0, "workload");
+    power_on();
+    defaults();
+    region_set(0, 0, case_base[0]);
+    tile_setup(case_base[0]);
+    schedule_case(0, 0, case_rays[0], 0);
+    src_go = 1'b1;
+
+    // warm-up until the tree is in the cache
+    start = cycle;
+    while (cycle - last_request_cycle < 500 || rays_active() < NumSlots / 2) begin
+      @(posedge clk);
+      if (cycle - start > 20000) fail("workload: fill requests never stopped during the warm-up");
+    end
+
+    // loaded window
+    load_start = $realtime;
+    reg_read(RegVisits, visits_start);
+    reg_read(RegCycles, cycles_start);
+    resident_min = NumSlots;
+    resident_sum = 0;
+    window_start = cycle;
+    while (cycle - window_start < 2250) begin
+      @(posedge clk);
+      resident_sum += rays_active();
+      if (rays_active() < resident_min) resident_min = rays_active();
+    end
+    reg_read(RegVisits, visits_end);
+    reg_read(RegCycles, cycles_end);
+    load_end = $realtime;
+    ratio = real'(visits_end - visits_start) / real'(cycles_end - cycles_start);
+    note($sformatf("loaded window: %0d visits in %0d cycles, %0d to %0d rays resident (mean %0.1f)",
+                   visits_end - visits_start, cycles_end - cycles_start, resident_min, NumSlots,
+                   real'(resident_sum) / 2250.0));
+
+    // drain, then idle with every slot empty
+    src_go = 1'b0;
+    if (src_offering) stop_pos = src_pos + 1;
+    else stop_pos = src_pos;
+    sched_count = stop_pos;
+    wait_quiet(400000);
+    idle_start = $realtime;
+    clk_wait(2600);
+    idle_end = $realtime;
+    reg_read(RegStatus, status);
+    if (status != 32'h0) fail("workload: tile not idle after the drain");
+    check_counters(1'b1, 1'b0);
+
+    $display("FIGURE visits_per_cycle %0.4f", ratio);
+    $display("FIGURE load_start_ns %0.3f", load_start);
+    $display("FIGURE load_end_ns %0.3f", load_end);
+    $display("FIGURE idle_start_ns %0.3f", idle_start);
+    $display("FIGURE idle_end_ns %0.3f", idle_end);
+    if (ratio < 0.9) fail($sformatf("workload: %0.4f visits per cycle, expected at least 0.9", ratio));
+    finish_pass();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    logic [31:0] seed = 32'h0;
+    real         limit_us = 200.0;
+
+    for (int slot = 0; slot < NumSlots; slot++) begin
+      slot_count[slot]   = 0;
+      leaf_waiting[slot] = 1'b0;
+    end
+    for (int i = 0; i < MaxPending; i++) begin
+      pend_valid[i]    = 1'b0;
+      pend_held[i]     = 1'b0;
+      pend_injected[i] = 1'b0;
+      pend_oldgen[i]   = 1'b0;
+    end
+    for (int i = 0; i < MaxAnswerQ; i++) tri_valid[i] = 1'b0;
+    region_on[0] = 1'b0;
+    region_on[1] = 1'b0;
+    zero_shadows();
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "directed";
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    for (int i = 0; i < test_name.len(); i++) seed = xorshift(seed ^ 32'(test_name[i]) ^ 32'h9E37_79B9);
+    rng_clk  ^= seed;
+    rng_hclk ^= seed << 1;
+    rng_seq  ^= seed >> 1;
+    if (rng_clk == 0) rng_clk = 32'h1;
+    if (rng_hclk == 0) rng_hclk = 32'h2;
+    if (rng_seq == 0) rng_seq = 32'h3;
+    void'($value$plusargs("limit_us=%f", limit_us));
+
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, limit_us));
+      end
+    join_none
+
+    note($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
+    case (test_name)
+      "directed":    test_directed();
+      "random":      test_random();
+      "stalls":      test_stalls();
+      "thrash":      test_thrash();
+      "hits":        test_hits();
+      "reuse":       test_reuse();
+      "rebase":      test_rebase();
+      "mainreset":   test_mainreset();
+      "fabricreset": test_fabricreset();
+      "idle":        test_idle();
+      "regs":        test_regs();
+      "workload":    test_workload();
+      default:       fail({"unknown test ", test_name});
+    endcase
+  end
+
+endmodule
