@@ -11,7 +11,7 @@ from collections import namedtuple
 from fractions import Fraction
 from functools import lru_cache
 
-NUM_SLOTS = 128
+NUM_SLOTS = 64
 INDEX_MASK = 0xFFFFFF
 
 

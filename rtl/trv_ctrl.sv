@@ -3,7 +3,7 @@
 // ============================================================================
 
 module trv_ctrl #(
-  parameter int NumSlots = 128
+  parameter int NumSlots = 64
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -10,7 +10,8 @@ module trv_tile_tb;
   // Sizes
   // ==========================================================================
 
-  localparam int NumSlots     = 128;
+  localparam int NumSlots     = 64;
+  localparam int SlotBits     = $clog2(NumSlots);
   localparam int LeafCredits  = 16;
   localparam int MissEntries  = 8;
   localparam int Banks        = 2;
@@ -23,7 +24,7 @@ module trv_tile_tb;
   localparam int MaxAnswerQ   = 64;
   localparam int MaxCommands  = 4096;
 
-  localparam logic [31:0] IdValue = 32'h5452_0080;
+  localparam logic [31:0] IdValue = {16'h5452, 7'h0, 9'(NumSlots)};
 
   localparam logic [11:0] RegCtrl    = 12'h000;
   localparam logic [11:0] RegCmd     = 12'h004;
@@ -330,7 +331,7 @@ module trv_tile_tb;
       leaves = 0;
       ray_first[bank * MaxRays + ray] = pointer;
       while (pointer < lines && expect_stage[pointer][99:96] == 4'd1 && expect_stage[pointer][95:64] == 32'(ray)) begin
-        if (expect_stage[pointer][7:0] != {1'b0, tag[6:0]})
+        if (expect_stage[pointer][7:0] != 8'(tag[SlotBits-1:0]))
           fail($sformatf("%sexpect.hex line %0d: leaf slot differs from the ray's tag", dir, pointer + 1));
         leaves++;
         pointer++;
@@ -599,7 +600,7 @@ module trv_tile_tb;
   task automatic accept_ray();
     int          index = src_pos;
     logic [31:0] tag   = sched_tag[index];
-    int          slot  = int'(tag[6:0]);
+    int          slot  = int'(tag[SlotBits-1:0]);
     int          oldest;
     if (slot_count[slot] >= 4) fail($sformatf("slot %0d has four rays accepted and not retired", slot));
     ray_state[index]   = RayActive;
@@ -642,11 +643,11 @@ module trv_tile_tb;
                      case_name[bank], sched_ray[index], slot, word));
       return;
     end
-    if (word[63:8] != line[63:8] || word[7:0] != {1'b0, sched_tag[index][6:0]}) begin
+    if (word[63:8] != line[63:8] || word[7:0] != 8'(sched_tag[index][SlotBits-1:0])) begin
       fail($sformatf("%s ray %0d (slot %0d) leaf %0d: seen %016h, expected %016h",
                      case_name[bank], sched_ray[index], slot,
                      ray_pointer[index] - ray_first[bank * MaxRays + sched_ray[index]],
-                     word, {line[63:8], 1'b0, sched_tag[index][6:0]}));
+                     word, {line[63:8], 8'(sched_tag[index][SlotBits-1:0])}));
       return;
     end
     ray_pointer[index]++;
@@ -672,7 +673,7 @@ module trv_tile_tb;
   endtask
 
   task automatic take_done(input logic [31:0] tag);
-    int          slot = int'(tag[6:0]);
+    int          slot = int'(tag[SlotBits-1:0]);
     int          index, bank;
     logic [99:0] line;
     if (slot_count[slot] == 0) begin
@@ -848,7 +849,7 @@ module trv_tile_tb;
         shadow_dropped++;
       end else if (hit_epoch == epoch) begin
         outstanding_leaves--;
-        leaf_waiting[hit_data[6:0]] = 1'b0;
+        leaf_waiting[hit_data[SlotBits-1:0]] = 1'b0;
         if (hit_data[40]) shadow_hitflags++;
       end
     end
