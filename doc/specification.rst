@@ -25,8 +25,8 @@ nodes, tests the node's box in six slab lanes, and writes the next pointer
 word back. With 32 or more rays resident and the tree in the cache, the
 tile visits one node per cycle.
 
-``NumSlots`` is 128 in this implementation. The design accepts 64, 128 and
-256.
+``NumSlots`` is 64 in this implementation (section 5.4). The design accepts
+64, 128 and 256.
 
 1.1 Clocks
 ----------
@@ -146,7 +146,7 @@ the ray RAM.
    ========== ======= ===========================================
 
 The low log2(``NumSlots``) bits of the tag name the ray's slot (bits
-[230:224] for 128 slots). The sender must not offer a ray for a slot whose
+[229:224] for 64 slots). The sender must not offer a ray for a slot whose
 earlier ray has not yet left on ``ray_done``. If it does, the ray waits at
 the port until that slot is free.
 
@@ -166,8 +166,9 @@ Each slot has a 64-bit pointer word in the pointer register file (Table 4).
    [63:57]    --       written as 0
    ========== ======== ==========================================
 
-A new ray has no pointer word yet. Its first pass uses node 0, tmax equal to
-+inf and hitseen 0 in place of the word read.
+A new ray has no pointer word yet. Its passes use node 0, tmax equal to
++inf and hitseen 0 in place of the word read, until one of them visits the
+root (Table 9 rows 3, 4 or 5).
 
 3.4 Leaf, hit and done words
 ----------------------------
@@ -243,11 +244,13 @@ An assertion in the RTL holds this latency. The specification's bound is 15.
    ======== ========= =====================================================
    1        sched     pick a slot, drive the pointer read address
    2        fetch     pointer word out (or the new-ray word), drive node,
-                      tag and ray RAM addresses, read the valid bit,
-                      form the node address base + node
-   3        fetch     node, tag and ray words out of the macros, tag compare
+                      tag and ray RAM addresses, read the valid bit
+   3        fetch     node, tag and ray words out of the macros, tag compare,
+                      miss-table lookup, node address base + node formed
+                      from the registered node index
    4        box       operands to the lane input registers,
-                      tmax = min(tmax, t) for a hit reissue
+                      tmax = min(tmax, t) for a hit reissue, node address
+                      into the miss table and the request queue
    5 to 9   box       subtract, round, multiply, round in each lane
    10, 11   box       entry and exit per axis, merge with tmin and tmax
    12       adv       next pointer, credits, leaf or done into its queue
@@ -280,8 +283,9 @@ a credit and finds none is treated as row 2 (replay), except that row 1
 still writes node 0, so the term flag is not lost and the next pass retires
 the ray. Every pass writes its
 pointer word at stage 13, with tmax after the stage-4 minimum and hitseen
-set when a hit return with the hit flag has come. A new ray's replayed
-first pass writes node 0 and tmax +inf, so its next pass reads a valid word.
+set when a hit return with the hit flag has come. A new ray keeps its
+new-ray flag until a pass visits the root, so a replayed first pass is
+never taken for a null pointer in row 1.
 
 A pass visits its node when it takes row 3, 4 or 5. The visit counter
 counts these passes.
@@ -303,8 +307,11 @@ The scheduler keeps each slot's state in flip-flops (Table 10).
    retiring     the done word is queued, waits until it leaves
    ============ ===================================================
 
-A slot becomes empty when its done word is taken on ``ray_done``, so a new
-ray for that slot can be loaded in the next cycle.
+A slot becomes retiring at stage 12, when its done word is queued, and
+empty when the done word is taken on ``ray_done``. The done word can be taken
+in the cycle of the pass's stage 13, so the stage-13 update never overwrites
+the state of a retiring slot. A new ray for the slot can be loaded in the
+cycle after its done word is taken.
 
 5.3 Issue
 ---------
@@ -314,12 +321,21 @@ this order:
 
 1. a fill bubble, when a fill response is waiting (section 6),
 2. the slot at the head of the hit queue, when that slot is waiting for a hit,
-3. ready slots in round-robin order, starting after the last slot issued.
+3. ready slots in round-robin order, starting after the last slot picked
+   from the ready set.
 
-While a new ray waits to be written into ray RAM bank ``p`` (even or odd
-slots), only slots of the other parity are issued from the ready set. If none
-of those is ready, no pass is issued. The load therefore waits at most one
-cycle.
+The round robin searches in two levels, over groups of 16 slots and then
+within the chosen group. Only a pick from the ready set moves the last slot
+picked. Hit reissues and fill bubbles leave it unchanged.
+
+A new ray waits to be written when the word at the head of the skid buffer
+names an empty slot. While it waits to be written into ray RAM bank ``p``
+(even or odd slots), only slots of the other parity are issued, from the
+hit queue and from the ready set alike. If none of those is ready, no pass
+is issued. The load therefore waits at most one cycle. A ray for an occupied
+slot does not hold back the issue of its parity, because that slot's own
+passes must go on for it to retire. Fill bubbles are exempt from the parity
+rule, because they read no ray bank.
 
 5.4 Ray loads
 -------------
@@ -331,49 +347,69 @@ bank is not read in that cycle. The bank of slot ``s`` is ``s`` modulo 2,
 and the word is stored at entry ``s / 2`` of that bank. The slot then
 becomes ready with the new-ray flag set.
 
+``NumSlots`` is 64 to meet the cell estimate of 50,000. The first mapped
+synthesis at 128 slots gave 56,820 cells. The generic cell count falls from
+53,015 at 128 slots to 49,648 at 64 slots, which is nearest the estimate.
+Each ray RAM bank then uses 32 of its 64 words, and the pointer register
+file 64 of its 128 words.
+
 6 Node Cache and Fills
 ======================
 
 The node cache is direct mapped with 256 lines. Line ``i`` modulo 256 holds
 node ``i``. Node bits [127:0] are stored in node RAM 0, bits [255:128] in
-node RAM 1, and index bits [23:8] in the low 16 bits of the tag RAM. Valid
-bits are flip-flops. A pass hits when the line's valid bit is set and its
-tag equals index bits [23:8].
+node RAM 1, and index bits [23:8] in the low 16 bits of the tag RAM, whose
+bits [31:16] are written as 0. Valid bits are flip-flops. A pass hits when
+the line's valid bit is set and all 32 tag bits equal index bits [23:8]
+extended with zeros.
 
 6.1 Miss table
 --------------
 
-The miss table has 8 entries. Each holds the node address, the node index
-and a 2-bit generation. On a tag miss at stage 3, a fill request is sent if
-no valid entry holds that address (of any generation) and an entry is free.
-The entry is then written and the address is queued for ``node_req``.
+The miss table has 8 entries. Each holds the node address, the node index,
+a current flag and a sent flag. On a tag miss at stage 3, a fill request is
+sent if no valid entry holds that address (current or not) and an entry is
+free. The lowest free entry is then written as current and the address is
+queued for ``node_req``. The sent flag is set when the request leaves on
+``node_req``. With the table full, the pass replays and no request is
+sent.
 
-Invalidate, a write to the base register and a reset of the main domain
-advance the generation. Invalidate and a base write clear every valid bit
-in one cycle. A reset clears every valid bit and every entry.
+Invalidate and a write to the base register clear every current flag and
+every cache valid bit in one cycle. A reset clears every valid bit and every
+entry. A cleared current flag stands for an older generation of the cache.
+Flags are used in place of a generation count, because a count wraps after
+a few advances and a late response could then match again.
 
 6.2 Fill responses
 ------------------
 
-A response is held in the response register until it is used.
-``node_rsp_ready`` is high when that register is empty and the main domain is
-out of reset. A held response is compared with the valid entries:
+A response is held in the response register until its bubble has written it
+or it is dropped. ``node_rsp_ready`` is high when that register is empty and
+the main domain is out of reset. The fill rate is therefore at most one fill
+every 4 cycles. When a response is taken into the register, the tile records
+which valid entries have been sent at that moment. A held response is
+compared only with those recorded entries:
 
-- If it matches an entry of the current generation, the scheduler leaves one
-  issue slot empty and the node and tag RAMs are written in that bubble at
-  stage 2. The line's valid bit is set and the entry is freed.
-- If it matches an entry of an older generation, the response is dropped and
+- If it matches a current entry, the scheduler leaves one issue slot empty
+  and the node and tag RAMs are written in that bubble at stage 2. The
+  line's valid bit is set and the entry is freed. If invalidate or a base
+  write comes between the compare and the write, the write is dropped and
+  the entry freed.
+- If it matches an entry that is not current, the response is dropped and
   the entry is freed.
-- If it matches no entry, the response is dropped.
+- If it matches no recorded entry, the response is dropped and no entry
+  changes.
 
 Because an address has at most one entry, a response can match at most one.
-The L1 may answer requests in any order. A response for a request made
-before a reset of the main domain matches no entry and is dropped. After such
-a reset, the L1 must not hold a response for an older request once the tile
-has sent a new request for the same address.
+The L1 may answer requests in any order. A response to a request made before
+a reset of the main domain matches no recorded entry and is dropped, even
+when a new entry for the same address exists but its request has not yet
+left. The L1 must answer requests for one address in the order it took
+them.
 
-A pass that reads a line in the cycle of its fill write gets the old
-contents and valid bit. Passes issued after the bubble see the new line.
+No pass reads the node RAMs or valid bits in the cycle of a fill write,
+because the bubble holds stage 2. A pass issued before the bubble uses the
+old line and valid bit, and passes issued after the bubble see the new line.
 
 7 Box Test
 ==========
@@ -438,11 +474,11 @@ signs is the infinity of the bound's sign.
 7.4 Special cases
 -----------------
 
-A zero or infinite difference in Table 12 means the difference after it
-is rounded to the 24-bit format, so a difference flushed to zero or
-overflowed to infinity counts. A NaN ``invdir`` still selects entry or exit
-by its sign bit. The cases of Table 12 give the lane's outward infinity, which is -inf for an
-entry lane and +inf for an exit lane.
+A zero or infinite difference in Table 12 means the difference after it is
+rounded to the 24-bit format, so a difference flushed to zero or overflowed
+to infinity counts. A NaN ``invdir`` still selects entry or exit by its sign
+bit. The cases of Table 12 give the lane's outward infinity, which is -inf
+for an entry lane and +inf for an exit lane.
 
 .. table:: Table 12. Cases that give the outward infinity
 
@@ -486,20 +522,30 @@ The hit queue therefore never holds more than 16 words, and a hit return is
 never lost. A reissue from the hit queue needs no credit, so a stall on
 ``leaf_ready`` or ``ray_done_ready`` never stops the hit queue from draining.
 
-A hit return is registered at the port and enqueued in the next cycle. A
-return whose slot is not waiting for a hit is dropped and counted in the
-dropped-hit counter. This happens only when the triangle unit sends a
-return that no leaf asked for, or after a reset of the main domain.
+A hit return is registered at the port and checked in the next cycle. It
+is enqueued only when it names a slot that is waiting for a hit and has no
+return queued yet. Otherwise it is dropped and counted in DROPPED. This
+happens only when the triangle unit sends a return that no leaf asked for,
+or after a reset of the main domain. Returns that arrive while the main
+domain is in reset are lost and not counted.
 
 9 Control Registers
 ===================
 
 The control unit is an AHB-Lite slave on ``hclk``. It accepts 32-bit
-accesses (``ahb_hsize`` = 2) to the word addresses of Table 13. Any other
-size, an unmapped address, or any access while the main domain is in reset
-gets an ERROR response. Registers other than ID live in the ``clk`` domain
-and each access to them waits for a handshake (section 10.2), with
-``ahb_hreadyout`` low, for about 4 ``hclk`` cycles.
+accesses (``ahb_hsize`` = 2) to the word addresses of Table 13. Registers
+other than ID live in the ``clk`` domain, and each access to them waits for
+a handshake (section 10.2) with 3 to 6 wait states. A read of ID and every
+IDLE or BUSY transfer get OKAY with no wait state. These accesses get a
+two-cycle ERROR response and have no effect:
+
+- an ``ahb_hsize`` other than 2,
+- an unmapped or misaligned address,
+- a read of CMD,
+- a write to a read-only register, ID included,
+- any access, ID included, while the main domain is in reset as seen in
+  ``hclk``,
+- a BASE write while ENABLE is 1 or BUSY is 1.
 
 .. table:: Table 13. Register map
 
@@ -511,25 +557,29 @@ and each access to them waits for a handshake (section 10.2), with
    0x008   BASE      RW   [23:0] node-table base
    0x00C   STATUS    RO   [0] BUSY (a slot occupied), [24:16] rays resident
    0x010   CYCLES    RO   ``clk`` cycles with ENABLE set
-   0x014   VISITS    RO   node visits
-   0x018   PASSES    RO   passes issued
-   0x01C   MISSES    RO   passes that missed the node cache
-   0x020   FILLS     RO   fills written into the cache
-   0x024   LEAVES    RO   leaves sent
-   0x028   RETIRED   RO   rays retired
-   0x02C   HITS      RO   hit returns with the hit flag
-   0x030   DROPPED   RO   hit returns dropped
+   0x014   VISITS    RO   node visits, at stage 12
+   0x018   PASSES    RO   passes issued, hit reissues included, bubbles not
+   0x01C   MISSES    RO   tag misses at stage 3
+   0x020   FILLS     RO   lines written into the cache
+   0x024   LEAVES    RO   leaves sent, at stage 12
+   0x028   RETIRED   RO   rays retired, at stage 12
+   0x02C   HITS      RO   accepted hit returns with the hit flag
+   0x030   DROPPED   RO   hit returns dropped at the enqueue check
    0x03C   ID        RO   0x5452 in [31:16], ``NumSlots`` in [8:0]
    ======= ========= ==== ==========================================================
 
 Counters are 32 bits, wrap, and are cleared by CLEAR_COUNTERS and by a reset
-of the main domain.
+of the main domain. Counter events reach the counters one cycle late, and
+so do the clears of CLEAR_COUNTERS and of a reset. A clear wins over an
+increment at the same edge. Register bits without a field read 0.
 
-While ENABLE is 0 no ray is accepted and no pass is issued. Passes already
-in the pipeline finish, and rays stay resident. A write to BASE is taken only
-while ENABLE is 0 and no slot is occupied. Otherwise it gets an ERROR
-response and has no effect. INVALIDATE is taken at any time, but passes
-already past stage 2 may still use old lines, so software invalidates
+While ENABLE is 0, no pass or hit reissue is issued and ``ray_in_ready`` is
+low. Fill bubbles still run, so fills drain, and rays already in the skid
+buffer may still be loaded into free slots. Passes already in the pipeline
+finish, and rays stay resident. A write to BASE is taken only while ENABLE
+and BUSY are 0. Fills may still be outstanding then, and the current flags
+of section 6.1 drop their responses. INVALIDATE is taken at any time, but
+passes already past stage 2 may still use old lines, so software invalidates
 with the tile disabled and idle.
 
 10 Clocks, Resets and Scan
@@ -539,10 +589,10 @@ with the tile disabled and idle.
 -----------
 
 Both resets may be asserted asynchronously. Each is synchronized by two
-flip-flops in its own domain, and every flip-flop has a synchronous reset.
-``rst_n`` must stay low for at least 8 ``clk`` cycles and ``hresetn`` for at
-least 4 ``hclk`` cycles. Table 14 gives what a reset of one domain alone
-does.
+flip-flops in its own domain. Every control flip-flop has a synchronous
+reset, while data registers and the synchronizers have none. ``rst_n`` must
+stay low for at least 8 ``clk`` cycles and ``hresetn`` for at least 4
+``hclk`` cycles. Table 14 gives what a reset of one domain alone does.
 
 .. table:: Table 14. Reset of one domain
 
@@ -560,6 +610,12 @@ does.
 A register write is applied whole or not at all. A write that is waiting
 when ``hresetn`` is asserted may still be applied once. A write is never
 applied twice, and no write is applied that the bus did not make.
+
+The slave leaves reset two ``hclk`` edges after ``hresetn`` rises. The bus
+master is on the same reset through its own synchronizer and must not start
+a transfer before then. When ``hresetn`` is asserted during the data phase
+of a write, ``ahb_hwdata`` must stay valid until the slave has seen the
+reset.
 
 10.2 Crossing
 -------------
@@ -581,13 +637,20 @@ taken as new.
 -----------------
 
 Root clock gates feed each slab lane, the merge, the fetch pipeline and the
-advance pipeline. The enable of each gate is a flip-flop beside it that
-takes (busy or reset), where busy is set while a slot is occupied, a fill is
-outstanding or a fill response is held. The queues, slot states and control
-unit run on the ungated clock. When the tile leaves idle, the first pass is
-issued two cycles after busy rises, once the enable flip-flops have opened
-the gates. The gates are ``ICGx*_ASAP7_75t_L`` cells with their test enable
-on ``scan_en``.
+advance pipeline. The fetch gate drives the stage 2 to 4 registers only,
+and the advance gate the stage 5 to 13 sideband registers. Cache valid
+bits, the miss table, the response register and the request queue run on
+the ungated clock, so that invalidate acts while the tile is idle. The
+queues, slot states and control unit also run on the ungated clock.
+
+The enable of each gate is a flip-flop beside it that takes (busy or reset),
+where busy is set while a slot is occupied, a fill is outstanding or a fill
+response is held. These flip-flops reset to 1, so the gated flip-flops see
+the reset. Busy also enters a two-flop shift register, and no pass or bubble
+is issued until both of its flip-flops are set. When the tile leaves idle,
+the first pass is therefore issued two cycles after busy rises, once the
+enable flip-flops have opened the gates. The gates are ``ICGx*_ASAP7_75t_L``
+cells with their test enable on ``scan_en``.
 
 10.4 Scan
 ---------
@@ -605,10 +668,11 @@ testbench checks every leaf and done word against the model. The order of
 leaves and done words between different rays is free, and only the order
 within one ray is checked.
 
-The sustained workload keeps at least 32 rays resident on a tree of at most
-256 nodes, so that the tree fits the cache after a warm-up. Its triangle-unit
-model answers each leaf 20 cycles after the leaf transfer, in order, and
-holds ``leaf_ready`` and ``ray_done_ready`` high. The workload reads VISITS and
-CYCLES over the AHB at the start and end of its loaded window and prints the
-ratio as ``FIGURE visits_per_cycle``, which must be at least 0.9. It then lets
-every ray retire and leaves the tile idle with all slots empty.
+The sustained workload keeps at least 32 rays resident (64 in practice) on a
+tree of at most 256 nodes, so that the tree fits the cache after a warm-up.
+Its triangle-unit model answers each leaf 20 cycles after the leaf transfer,
+in order, and holds ``leaf_ready`` and ``ray_done_ready`` high. The workload
+reads VISITS and CYCLES over the AHB at the start and end of its loaded
+window and prints the ratio as ``FIGURE visits_per_cycle``, which must be at
+least 0.9. It then lets every ray retire and leaves the tile idle with all
+slots empty.
