@@ -456,6 +456,8 @@ module trv_tile_tb;
   logic l1_in_order    = 1'b1;
   logic l1_hold_new    = 1'b0;
   logic l1_hold_on_term = 1'b0;
+  logic tri_hold_term  = 1'b0;
+  logic tri_hold_new   = 1'b0;
   int   tri_lat_min    = 20;
   int   tri_lat_max    = 20;
   logic junk_on        = 1'b0;
@@ -479,6 +481,7 @@ module trv_tile_tb;
   logic         pend_oldgen   [MaxPending];
   int           pend_count    = 0;
   int           pend_present  = -1;
+  int           pend_forced   = -1;
   longint       pend_next_seq = 0;
   int           epoch         = 0;
 
@@ -487,6 +490,8 @@ module trv_tile_tb;
   logic [23:0]  region_base   [2];
   logic         first_req_armed = 1'b0;
   logic [23:0]  first_req_addr  = '0;
+  int           rsp_count       = 0;
+  logic [23:0]  rsp_last_addr   = '0;
 
   function automatic int pending_current();
     int count = 0;
@@ -505,6 +510,31 @@ module trv_tile_tb;
   task automatic l1_release();
     for (int i = 0; i < MaxPending; i++) pend_held[i] = 1'b0;
   endtask
+
+  // every answer not yet at the port waits until released
+  task automatic l1_hold_all();
+    for (int i = 0; i < MaxPending; i++) if (pend_valid[i] && i != pend_present) pend_held[i] = 1'b1;
+    l1_hold_new = 1'b1;
+  endtask
+
+  // one held answer goes to the port next, ahead of the others
+  task automatic l1_present(input int index);
+    pend_held[index] = 1'b0;
+    pend_forced      = index;
+  endtask
+
+  function automatic int held_index();
+    for (int i = 0; i < MaxPending; i++) if (pend_valid[i] && pend_held[i]) return i;
+    return -1;
+  endfunction
+
+  // a current request, not at the port, for another node than the root
+  function automatic int stale_candidate(input logic [23:0] root);
+    for (int i = 0; i < MaxPending; i++)
+      if (pend_valid[i] && !pend_injected[i] && pend_epoch[i] == epoch && i != pend_present && pend_addr[i] != root)
+        return i;
+    return -1;
+  endfunction
 
   task automatic region_set(input int which, input int bank, input logic [23:0] base);
     region_on[which]   = 1'b1;
@@ -542,15 +572,17 @@ module trv_tile_tb;
   logic [47:0]  tri_word     [MaxAnswerQ];
   int           tri_epoch    [MaxAnswerQ];
   logic         tri_spurious [MaxAnswerQ];
+  logic         tri_held     [MaxAnswerQ];
   int           tri_count    = 0;
   longint       tri_next_seq = 0;
   logic         hit_spurious = 1'b0;
   int           hit_epoch    = 0;
 
-  task automatic tri_push(input logic [47:0] word, input int latency, input logic spurious);
+  task automatic tri_push(input logic [47:0] word, input int latency, input logic spurious, input logic held = 1'b0);
     for (int i = 0; i < MaxAnswerQ; i++)
       if (!tri_valid[i]) begin
         tri_valid[i]    = 1'b1;
+        tri_held[i]     = held;
         tri_due[i]      = cycle + latency;
         tri_seq[i]      = tri_next_seq;
         tri_next_seq    = tri_next_seq + 1;
@@ -561,6 +593,20 @@ module trv_tile_tb;
         return;
       end
     fail("triangle model: answer queue is full");
+  endtask
+
+  function automatic int tri_held_count();
+    int count = 0;
+    for (int i = 0; i < MaxAnswerQ; i++) if (tri_valid[i] && tri_held[i]) count++;
+    return count;
+  endfunction
+
+  task automatic tri_release();
+    for (int i = 0; i < MaxAnswerQ; i++)
+      if (tri_valid[i] && tri_held[i]) begin
+        tri_held[i] = 1'b0;
+        tri_due[i]  = cycle + 3 * i;
+      end
   endtask
 
   // ==========================================================================
@@ -590,7 +636,11 @@ module trv_tile_tb;
       leaf_waiting[slot] = 1'b0;
     end
     epoch = epoch + 1;
-    for (int i = 0; i < MaxAnswerQ; i++) if (tri_valid[i]) tri_due[i] = cycle;
+    for (int i = 0; i < MaxAnswerQ; i++)
+      if (tri_valid[i]) begin
+        tri_due[i]  = cycle;
+        tri_held[i] = 1'b0;
+      end
     outstanding_leaves = 0;
     enable_known       = 0;
     first_req_armed    = 1'b0;
@@ -627,7 +677,7 @@ module trv_tile_tb;
     int          index, bank, offset;
     logic [99:0] line;
     logic [47:0] answer;
-    if (word[7]) begin
+    if (int'(word[7:0]) >= NumSlots) begin
       fail($sformatf("leaf %016h names slot %0d, beyond %0d slots", word, slot, NumSlots));
       return;
     end
@@ -668,7 +718,7 @@ module trv_tile_tb;
     end
     answer = answer_mem[bank * MaxAnswers + offset];
     tri_push({junk_on ? 6'(rand_clk()) : 6'b0, answer[33:32], answer[31:0], word[7:0]},
-             clk_range(tri_lat_min, tri_lat_max), 1'b0);
+             clk_range(tri_lat_min, tri_lat_max), 1'b0, tri_hold_new || (tri_hold_term && answer[33]));
     if (l1_hold_on_term && answer[33]) l1_hold_new = 1'b1;
   endtask
 
@@ -779,7 +829,7 @@ module trv_tile_tb;
   function automatic int tri_pick();
     int best = -1;
     for (int i = 0; i < MaxAnswerQ; i++)
-      if (tri_valid[i] && tri_due[i] <= cycle)
+      if (tri_valid[i] && !tri_held[i] && tri_due[i] <= cycle)
         if (best < 0 || tri_due[i] < tri_due[best] || (tri_due[i] == tri_due[best] && tri_seq[i] < tri_seq[best]))
           best = i;
     return best;
@@ -839,6 +889,8 @@ module trv_tile_tb;
     if (done_taken) take_done(ray_done_data);
     if (req_taken) take_request(node_req_addr);
     if (rsp_taken) begin
+      rsp_count++;
+      rsp_last_addr = node_rsp_data[279:256];
       if (!pend_oldgen[pend_present] && pend_epoch[pend_present] == epoch) shadow_fills++;
       pend_valid[pend_present] = 1'b0;
       pend_count--;
@@ -872,7 +924,9 @@ module trv_tile_tb;
 
     // L1
     node_req_ready <= !req_hold && clk_chance(req_ready_pct);
-    if (pend_present < 0) pend_present = l1_pick();
+    if (pend_present < 0 && pend_forced >= 0 && pend_valid[pend_forced]) pend_present = pend_forced;
+    else if (pend_present < 0) pend_present = l1_pick();
+    if (pend_present >= 0 && pend_present == pend_forced) pend_forced = -1;
     if (pend_present >= 0) begin
       node_rsp_valid <= 1'b1;
       node_rsp_data  <= {pend_addr[pend_present], pend_node[pend_present]};
@@ -969,8 +1023,9 @@ module trv_tile_tb;
       data_index = -1;
       hold_left  = 0;
       hready_block <= 1'b0;
+
+      // ahb_hwdata is left alone, because the slave may still capture a write's data until it is in reset
       ahb_idle_drive();
-      ahb_hwdata <= junk_on ? rand_hclk() : '0;
     end else begin
       hrst_low_edges = 0;
       hrst_high_edges++;
@@ -1016,8 +1071,8 @@ module trv_tile_tb;
         if (hold_left == 0) hready_block <= 1'b0;
       end
 
-      // next address phase
-      if (addr_index < 0 && cmd_issue < cmd_count && (data_index < 0 || cmd_pipe[cmd_issue])) begin
+      // next address phase, once the slave is out of reset
+      if (hrst_high_edges >= 2 && addr_index < 0 && cmd_issue < cmd_count && (data_index < 0 || cmd_pipe[cmd_issue])) begin
         addr_index = cmd_issue;
         cmd_issue  = cmd_issue + 1;
         cmd_status[addr_index] = CmdAddress;
@@ -1092,7 +1147,6 @@ module trv_tile_tb;
   endfunction
 
   // what an access must end with
-  localparam int ExpectAny   = 0;
   localparam int ExpectOkay  = 1;
   localparam int ExpectValue = 2;
   localparam int ExpectError = 3;
@@ -1101,8 +1155,6 @@ module trv_tile_tb;
                                        input int expect_kind, input logic [31:0] value,
                                        input logic [31:0] rdata, input int status);
     string what = $sformatf("%s of %s with hsize %0d", write ? "write" : "read", reg_name(addr), size);
-    if (expect_kind == ExpectAny && status != CmdOkay && status != CmdError)
-      fail($sformatf("%s ended with status %0d", what, status));
     if ((expect_kind == ExpectOkay || expect_kind == ExpectValue) && status != CmdOkay)
       fail($sformatf("%s got %s, expected OKAY", what, status == CmdError ? "ERROR" : "no response"));
     if (expect_kind == ExpectError && status != CmdError)
@@ -1179,10 +1231,6 @@ module trv_tile_tb;
     access(write, addr, data, size, ExpectError);
   endtask
 
-  task automatic any_response(input logic write, input logic [11:0] addr, input logic [31:0] data);
-    access(write, addr, data, 3'd2, ExpectAny);
-  endtask
-
   task automatic set_enable(input logic on);
     step(StepEnable, int'(on));
   endtask
@@ -1254,6 +1302,8 @@ module trv_tile_tb;
     l1_hold_on_term = 1'b0;
     tri_lat_min     = 20;
     tri_lat_max     = 20;
+    tri_hold_term   = 1'b0;
+    tri_hold_new    = 1'b0;
     junk_on         = 1'b0;
     src_serial      = 1'b0;
     progress_limit  = 4000;
@@ -1421,12 +1471,15 @@ module trv_tile_tb;
         StepLoad:
           read_case(step_arg[0], step_text);
 
+        // a failure earlier in this time step has already ended the run
         StepPass: begin
           if (leaf_valid || ray_done_valid) fail("a leaf or done word is left at the end");
-          $display("FIGURE cycles %0d", cycle);
-          note($sformatf("test %s done, %0d rays retired", test_name, rays_done));
-          $display("BENCH PASS");
-          $finish;
+          if (!failed) begin
+            $display("FIGURE cycles %0d", cycle);
+            note($sformatf("test %s done, %0d rays retired", test_name, rays_done));
+            $display("BENCH PASS");
+            $finish;
+          end
         end
 
         default: fail($sformatf("unknown sequencer step %0d", step_code));
@@ -1505,7 +1558,12 @@ module trv_tile_tb;
   endtask
 
   task automatic test_stalls();
+    int     term_list [32];
+    int     other_list [32];
+    int     terms, others, first, finished;
+    longint start;
     load_case(0, "random");
+    load_case(1, "directed");
     power_on();
     defaults();
     region_set(0, 0, case_base[0]);
@@ -1547,6 +1605,53 @@ module trv_tile_tb;
     wait_quiet(400000);
     if (shadow_visits != 2 * case_visits[0]) fail("stalls: visits differ from meta.hex");
     check_counters(1'b1, 1'b0);
+
+    // term returns while every done credit is taken (TermReplayWritesNull)
+    set_enable(1'b0);
+    region_on[0] = 1'b0;
+    region_set(1, 1, case_base[1]);
+    tile_setup(case_base[1]);
+    defaults();
+    terms  = 0;
+    others = 0;
+    for (int ray = 0; ray < case_rays[1]; ray++)
+      if (ends_on_term(1, ray)) begin
+        term_list[terms] = ray;
+        terms++;
+      end else begin
+        other_list[others] = ray;
+        others++;
+      end
+    if (terms == 0 || others == 0) fail("stalls: the directed case needs rays with and without a term return");
+    done_hold      = 1'b1;
+    tri_hold_term  = 1'b1;
+    progress_limit = 0;
+    first = sched_count;
+    for (int slot = 0; slot < NumSlots; slot++)
+      schedule_ray(1, slot % 8 == 0 ? term_list[(slot / 8) % terms] : other_list[slot % others],
+                   (rand_seq() << SlotBits) | 32'(slot), 0);
+
+    // every other ray has sent its leaves and wants a done credit
+    start = cycle;
+    do begin
+      @(posedge clk);
+      finished = 0;
+      for (int i = first; i < sched_count; i++)
+        if (ray_state[i] == RayActive && !leaf_waiting[i - first] &&
+            expect_mem[sched_bank[i] * MaxExpect + ray_pointer[i]][99:96] == 4'd2)
+          finished++;
+      if (cycle - start > 20000)
+        fail($sformatf("stalls: %0d term returns held and %0d rays at their end, expected %0d and %0d",
+                       tri_held_count(), finished, NumSlots / 8, NumSlots - NumSlots / 8));
+    end while (tri_held_count() < NumSlots / 8 || finished < NumSlots - NumSlots / 8);
+    clk_wait(500);
+    if (!ray_done_valid) fail("stalls: no done word offered while every ray waits to retire");
+    tri_release();
+    clk_wait(600);
+    done_hold      = 1'b0;
+    progress_limit = 4000;
+    wait_quiet(100000);
+    check_counters(1'b1, 1'b0);
     finish_pass();
   endtask
 
@@ -1578,12 +1683,36 @@ module trv_tile_tb;
   endtask
 
   task automatic test_hits();
+    longint start;
     load_case(0, "directed");
     load_case(1, "random");
     power_on();
     defaults();
     region_set(0, 0, case_base[0]);
     tile_setup(case_base[0]);
+
+    // new rays replay their first pass until the root is filled (KeepNewFlagOnReplay)
+    first_req_addr  = case_base[0];
+    first_req_armed = 1'b1;
+    l1_hold_new     = 1'b1;
+    schedule_case(0, 0, case_rays[0], 0);
+    src_go = 1'b1;
+    start  = cycle;
+    while (src_pos < sched_count || src_offering) begin
+      @(posedge clk);
+      if (cycle - start > 5000) fail("hits: rays not taken while the root fill was held");
+    end
+    clk_wait(300);
+    if (rays_done != 0 || shadow_leaves != 0 || first_req_armed || pending_held() != 1)
+      fail($sformatf("hits: %0d rays retired, %0d leaves sent, %0d fills held before the root arrived, expected 0, 0, 1",
+                     rays_done, shadow_leaves, pending_held()));
+    l1_hold_new = 1'b0;
+    l1_release();
+    wait_quiet(100000);
+    if (shadow_visits != case_visits[0]) fail("hits: visits after a held root differ from meta.hex");
+    check_counters(1'b1, 1'b0);
+    reg_write(RegCmd, 32'h3);
+    zero_shadows();
 
     // hit returns out of order, onto nodes that invalidates keep missing
     junk_on     = 1'b1;
@@ -1653,6 +1782,39 @@ module trv_tile_tb;
     finish_pass();
   endtask
 
+  function automatic logic ends_on_term(input int bank, input int ray);
+    int          leaves = ray_leaves[bank * MaxRays + ray];
+    logic [99:0] line;
+    int          offset;
+    if (leaves == 0) return 1'b0;
+    line   = expect_mem[bank * MaxExpect + ray_first[bank * MaxRays + ray] + leaves - 1];
+    offset = int'(line[39:16]);
+    return offset < case_answers[bank] && answer_mem[bank * MaxAnswers + offset][33];
+  endfunction
+
+  // a ray whose last leaf has a null skip, so that its reissue reads the root
+  function automatic int find_null_skip_ray(input int bank);
+    for (int ray = 0; ray < case_rays[bank]; ray++) begin
+      int           leaves = ray_leaves[bank * MaxRays + ray];
+      logic [99:0]  line;
+      logic [255:0] node;
+      int           owners, nulls;
+      if (leaves == 0) continue;
+      line   = expect_mem[bank * MaxExpect + ray_first[bank * MaxRays + ray] + leaves - 1];
+      owners = 0;
+      nulls  = 0;
+      for (int i = 0; i < case_nodes[bank]; i++) begin
+        node = case_node(bank, i);
+        if (node[216] && node[248:225] == line[39:16]) begin
+          owners++;
+          if (node[215:192] == 0) nulls++;
+        end
+      end
+      if (owners == 1 && nulls == 1) return ray;
+    end
+    return -1;
+  endfunction
+
   // a directed ray that ends on a term return at a leaf with a skip link
   function automatic int find_term_ray(input int bank, output logic [23:0] skip);
     for (int ray = 0; ray < case_rays[bank]; ray++) begin
@@ -1678,11 +1840,208 @@ module trv_tile_tb;
     return -1;
   endfunction
 
+  // The ray retires on a term return while the fill of its skip node stays held in the L1.
+  task automatic hold_skip_fill(input logic [23:0] base, input int term_ray, input logic [23:0] skip);
+    int held;
+    set_enable(1'b0);
+    region_on[1] = 1'b0;
+    region_set(0, 0, base);
+    reg_write(RegBase, {8'h0, base});
+    reg_write(RegCmd, 32'h3);
+    zero_shadows();
+    set_enable(1'b1);
+    l1_lat_min      = 10;
+    l1_lat_max      = 10;
+    l1_hold_on_term = 1'b1;
+    schedule_ray(0, term_ray, case_tag(0, term_ray), 0);
+    wait_rays(50000);
+    clk_wait(60);
+    l1_hold_on_term = 1'b0;
+    l1_hold_new     = 1'b0;
+    held = held_index();
+    if (pending_held() != 1)
+      fail($sformatf("rebase: ray %0d retired on a term return at node %0d with %0d fills outstanding, expected one",
+                     term_ray, skip, pending_held()));
+    else if (pend_addr[held] != base + skip)
+      fail($sformatf("rebase: held fill is for %06h, expected %06h", pend_addr[held], base + skip));
+    set_enable(1'b0);
+  endtask
+
+  // The root line is invalidated while the ray waits for its last hit return. The reissue then
+  // retires the ray and leaves a root fill held in the L1, with every slot empty.
+  task automatic hold_root_after_retire(input logic [23:0] base, input int null_ray);
+    longint start;
+    int     held;
+    set_enable(1'b0);
+    region_on[1] = 1'b0;
+    region_set(0, 0, base);
+    reg_write(RegBase, {8'h0, base});
+    reg_write(RegCmd, 32'h3);
+    zero_shadows();
+    set_enable(1'b1);
+    l1_lat_min   = 10;
+    l1_lat_max   = 10;
+    tri_hold_new = 1'b1;
+    schedule_ray(0, null_ray, case_tag(0, null_ray), 0);
+    start = cycle;
+    while (tri_held_count() == 0) begin
+      @(posedge clk);
+      if (cycle - start > 5000) fail($sformatf("rebase: ray %0d sent no leaf", null_ray));
+    end
+    clk_wait(20);
+    reg_write(RegCmd, 32'h1);
+    l1_hold_new  = 1'b1;
+    tri_hold_new = 1'b0;
+    tri_release();
+    wait_rays(20000);
+    clk_wait(60);
+    l1_hold_new = 1'b0;
+    held = held_index();
+    if (pending_held() != 1 || held < 0 || pend_addr[held] != base)
+      fail($sformatf("rebase: %0d fills held after ray %0d retired on a null skip, expected only the root at %06h",
+                     pending_held(), null_ray, base));
+    set_enable(1'b0);
+  endtask
+
+  // A ray of the second tree waits, with the tile stopped, on a root fill answered from the first tree.
+  task automatic hold_root_fill(input logic [23:0] base);
+    longint start;
+    int     held;
+    set_enable(1'b0);
+    region_on[1] = 1'b0;
+    region_set(0, 0, base);
+    reg_write(RegBase, {8'h0, base});
+    reg_write(RegCmd, 32'h3);
+    zero_shadows();
+    l1_lat_min  = 10;
+    l1_lat_max  = 10;
+    l1_hold_new = 1'b1;
+    set_enable(1'b1);
+    schedule_ray(1, 0, case_tag(1, 0), 0);
+    start = cycle;
+    while (pending_held() == 0) begin
+      @(posedge clk);
+      if (cycle - start > 5000) fail("rebase: no root fill requested for the waiting ray");
+    end
+    set_enable(1'b0);
+    clk_wait(30);
+    l1_hold_new = 1'b0;
+    held = held_index();
+    if (pending_held() != 1 || held < 0 || pend_addr[held] != base)
+      fail($sformatf("rebase: %0d fills held, the first for %06h, expected only the root at %06h",
+                     pending_held(), pend_addr[held], base));
+  endtask
+
+  // The node memory now holds the second tree at base, and the held answer still has the old word.
+  task automatic move_memory(input int bank, input logic [23:0] base);
+    for (int i = 0; i < MaxPending; i++) if (pend_valid[i]) pend_oldgen[i] = 1'b1;
+    region_on[0] = 1'b0;
+    region_set(1, bank, base);
+  endtask
+
+  // The held answer is let go lead cycles after the register write is queued, or before it when
+  // lead is negative. FILLS then tells whether the fill was written before the write acted, which
+  // both orders allow.
+  task automatic timed_advance(input logic [11:0] addr, input logic [31:0] data, input int lead, output int written);
+    logic [31:0] fills_before, fills_after;
+    int          index, held;
+    longint      start;
+    held = held_index();
+    reg_read(RegFills, fills_before);
+    @(negedge hclk);
+    if (lead < 0) begin
+      l1_release();
+      clk_wait(-lead);
+    end
+    ahb_push(1'b1, addr, data, 3'd2, TransNonseq, 1'b1, 1'b0, 0, index);
+    if (lead >= 0) begin
+      clk_wait(lead);
+      l1_release();
+    end
+    ahb_wait(index);
+    if (cmd_status[index] != CmdOkay) fail($sformatf("rebase: write of %s not taken", reg_name(addr)));
+    start = cycle;
+    while (held >= 0 && pend_valid[held]) begin
+      @(posedge clk);
+      if (cycle - start > 200) fail("rebase: released answer not taken");
+    end
+    clk_wait(20);
+    reg_read(RegFills, fills_after);
+    written = int'(fills_after - fills_before);
+    if (written > 1) fail($sformatf("rebase: FILLS rose by %0d for one answer", written));
+    shadow_fills += written;
+  endtask
+
+  // Every ray after an advance starts by asking for the root again.
+  task automatic rays_after_advance(input logic [23:0] root, input int first, input int count);
+    first_req_addr  = root;
+    first_req_armed = 1'b1;
+    set_enable(1'b1);
+    schedule_case(1, first, count, 0);
+    wait_quiet(100000);
+    if (first_req_armed) fail($sformatf("rebase: no fill request for the root at %06h after the advance", root));
+    check_counters(1'b1, 1'b0);
+  endtask
+
+  // A root fill answered from the first tree meets a BASE write (kind 0) or an INVALIDATE (kind 1).
+  task automatic advance_round(input int kind, input int lead, input logic [23:0] base, input logic [23:0] moved,
+                               input int null_ray, output int written);
+    if (kind == 0) begin
+      hold_root_after_retire(base, null_ray);
+      move_memory(1, moved);
+      timed_advance(RegBase, {8'h0, moved}, lead, written);
+      rays_after_advance(moved, 0, 16);
+    end else begin
+      hold_root_fill(base);
+      move_memory(1, base);
+      timed_advance(RegCmd, 32'h1, lead, written);
+      rays_after_advance(base, 1, 15);
+    end
+  endtask
+
+  // The second tree's root lands on the held address, after the given number of advances.
+  task automatic late_answer_round(input logic [23:0] base, input int term_ray, input logic [23:0] skip,
+                                   input int advances, input int rays);
+    logic [23:0] moved = base + skip;
+    int          done_before;
+    hold_skip_fill(base, term_ray, skip);
+    move_memory(1, moved);
+    for (int k = 0; k < advances - 2; k++)
+      if (k % 2 == 0) reg_write(RegCmd, 32'h1);
+      else reg_write(RegBase, {8'h0, moved ^ 24'(k << 12)});
+    reg_write(RegBase, {8'h0, moved});
+    reg_write(RegCmd, 32'h3);
+    zero_shadows();
+    reg_check(RegBase, {8'h0, moved});
+
+    // rays wait on the root until the old answer is back and dropped
+    first_req_addr  = moved;
+    first_req_armed = 1'b1;
+    l1_lat_min      = 4;
+    l1_lat_max      = 60;
+    done_before     = rays_done;
+    set_enable(1'b1);
+    schedule_case(1, 0, rays, 0);
+    clk_wait(300);
+    if (rays_done != done_before || shadow_requests != 0)
+      fail($sformatf("rebase: %0d rays retired and %0d fills requested while the root's old fill was outstanding",
+                     rays_done - done_before, shadow_requests));
+    l1_release();
+    wait_quiet(400000);
+    if (first_req_armed) fail($sformatf("rebase: no fill request for the moved root after %0d advances", advances));
+    if (rays == case_rays[1] && shadow_visits != case_visits[1])
+      fail($sformatf("rebase: random visits differ from meta.hex after %0d advances", advances));
+    check_counters(1'b1, 1'b0);
+  endtask
+
   task automatic test_rebase();
     logic [23:0] base_a = 24'h3F0000;
     logic [23:0] base_b = 24'h3F0005;
+    logic [23:0] base_c = 24'h3F0040;
     logic [23:0] skip;
-    int          term_ray;
+    int          term_ray, null_ray, written, edge_lead;
+    string       outcomes [2];
+    string       repeats;
     load_case(0, "directed");
     load_case(1, "random");
     power_on();
@@ -1736,55 +2095,48 @@ module trv_tile_tb;
     expect_error(1'b1, RegBase, 32'h0, 3'd2);
     reg_check(RegBase, {8'h0, base_b});
 
-    // a term reissue onto a missing node leaves its fill outstanding
+    // rays that retire with a fill still outstanding
     term_ray = find_term_ray(0, skip);
     if (term_ray < 0) fail("rebase: no directed ray ends on a term return at a leaf with a skip link");
-    set_enable(1'b0);
-    reg_write(RegBase, {8'h0, base_a});
-    reg_write(RegCmd, 32'h3);
-    zero_shadows();
-    region_on[1] = 1'b0;
-    region_set(0, 0, base_a);
-    set_enable(1'b1);
-    l1_lat_min      = 10;
-    l1_lat_max      = 10;
-    l1_hold_on_term = 1'b1;
-    schedule_ray(0, term_ray, case_tag(0, term_ray), 0);
-    wait_rays(50000);
-    clk_wait(60);
-    l1_hold_on_term = 1'b0;
-    l1_hold_new     = 1'b0;
-    if (pending_held() != 1)
-      fail($sformatf("rebase: ray %0d retired on a term return at node %0d with %0d fills outstanding, expected one",
-                     term_ray, skip, pending_held()));
-    for (int i = 0; i < MaxPending; i++)
-      if (pend_valid[i] && pend_held[i] && pend_addr[i] != base_a + skip)
-        fail($sformatf("rebase: held fill is for %06h, expected %06h", pend_addr[i], base_a + skip));
 
-    // second tree moved so that its root is the outstanding address
-    set_enable(1'b0);
-    reg_check(RegStatus, 32'h0);
-    reg_write(RegBase, {8'h0, base_a + skip});
-    reg_check(RegBase, {8'h0, base_a + skip});
-    reg_write(RegCmd, 32'h3);
-    zero_shadows();
-    for (int i = 0; i < MaxPending; i++) if (pend_valid[i]) pend_oldgen[i] = 1'b1;
-    region_on[0] = 1'b0;
-    region_set(1, 1, base_a + skip);
-    l1_lat_min = 4;
-    l1_lat_max = 60;
-    set_enable(1'b1);
-    schedule_case(1, 0, case_rays[1], 0);
-    clk_wait(300);
-    l1_release();
-    wait_quiet(400000);
-    if (shadow_visits != case_visits[1]) fail("rebase: random visits differ from meta.hex after the move");
-    check_counters(1'b1, 1'b0);
+    // late answer after four and after sixteen advances (OldFlagOnAdvance)
+    late_answer_round(base_a, term_ray, skip, 4, case_rays[1]);
+    late_answer_round(base_a, term_ray, skip, 16, 64);
+
+    // BASE write or INVALIDATE in the cycles around a fill write (RecheckAtWrite)
+    null_ray = find_null_skip_ray(0);
+    if (null_ray < 0) fail("rebase: no directed ray ends on a leaf with a null skip");
+    foreach (outcomes[kind]) begin
+      outcomes[kind] = "";
+      for (int lead = -3; lead <= 24; lead++) begin
+        advance_round(kind, lead, base_a, base_c, null_ray, written);
+        outcomes[kind] = {outcomes[kind], written != 0 ? "1" : "0"};
+      end
+      note($sformatf("fill written before the %s, leads -3 to 24: %s", kind == 0 ? "BASE write" : "INVALIDATE",
+                     outcomes[kind]));
+      if (outcomes[kind].substr(0, 0) != "1" || outcomes[kind].substr(27, 27) != "0")
+        fail($sformatf("rebase: the %s sweep did not reach both sides of the fill write", kind == 0 ? "BASE" : "INVALIDATE"));
+
+      // Each round meets the hclk edges at another phase, so the leads next to the edge are run twice more.
+      edge_lead = -3;
+      while (edge_lead < 24 && outcomes[kind].substr(edge_lead + 3, edge_lead + 3) == "1") edge_lead++;
+      repeats = "";
+      for (int round = 0; round < 2; round++)
+        for (int lead = edge_lead - 3; lead <= edge_lead + 1; lead++) begin
+          advance_round(kind, lead, base_a, base_c, null_ray, written);
+          repeats = {repeats, written != 0 ? "1" : "0"};
+        end
+      note($sformatf("again at leads %0d to %0d, twice: %s", edge_lead - 3, edge_lead + 1, repeats));
+    end
     finish_pass();
   endtask
 
   task automatic test_mainreset();
     int          index, first_index, first_status, spurious, first_after, with_leaves;
+    int          stale, first_rsp, lost_before, readback, okay_count;
+    logic [23:0] moved;
+    logic [31:0] value;
+    string       outcomes;
     longint      released, start;
     load_case(0, "random");
     power_on();
@@ -1799,10 +2151,15 @@ module trv_tile_tb;
     schedule_case(0, 0, case_rays[0], 0);
     src_go = 1'b1;
     start = cycle;
-    while (rays_done < 40 || rays_active() < NumSlots / 2 || pending_current() == 0) begin
+    while (rays_done < 40 || rays_active() < NumSlots / 2 || stale_candidate(case_base[0]) < 0) begin
       @(posedge clk);
       if (cycle - start > 50000) fail("mainreset: traffic never reached the point of the reset");
     end
+
+    // every answer held back from here, one of them goes to the port during the reset
+    stale = stale_candidate(case_base[0]);
+    moved = pend_addr[stale];
+    l1_hold_all();
 
     // rst_n asserted just before a write of CTRL starts its handshake, so the write waits
     ahb_push(1'b1, RegCtrl, 32'h1, 3'd2, TransNonseq, 1'b1, 1'b0, 0, index);
@@ -1811,6 +2168,17 @@ module trv_tile_tb;
     note($sformatf("rst_n asserted with %0d rays in the tile and %0d fills outstanding", rays_active(), pending_current()));
     ahb_wait(index);
     if (cmd_status[index] != CmdError) fail("mainreset: access waiting on the handshake did not end with ERROR");
+
+    // stale answer at the port across the reset (MatchOnlyEarlier)
+    while (rst_low_edges < 8) @(posedge clk);
+    if (pend_present >= 0) begin
+      stale = pend_present;
+      moved = pend_addr[stale];
+    end else begin
+      l1_present(stale);
+    end
+    if (moved == case_base[0]) fail("mainreset: the answer at the port is for the root, which a move would keep");
+    note($sformatf("answer for %06h held at the port, the tree moves there after the reset", moved));
 
     // every access is refused while the main domain is in reset
     hclk_wait(6);
@@ -1822,11 +2190,21 @@ module trv_tile_tb;
     expect_error(1'b0, RegVisits, '0, 3'd0);
     while (rst_low_edges < 120) @(posedge clk);
     if (tri_count != 0) fail("mainreset: hit returns still queued at the end of the reset");
+    if (!node_rsp_valid || node_rsp_data[279:256] != moved) fail("mainreset: the held answer is not at the port");
 
-    // an access and a ray in the first cycle after
+    // an access, a ray and the stale answer in the first cycle after
+    first_rsp = rsp_count;
     @(negedge clk) rst_n = 1'b1;
     released = cycle;
     ahb_push(1'b0, RegCtrl, '0, 3'd2, TransNonseq, 1'b1, 1'b0, 0, first_index);
+    while (rsp_count == first_rsp) begin
+      @(posedge clk);
+      if (cycle - released > 100) fail("mainreset: the answer at the port was not taken after the reset");
+    end
+    if (rsp_last_addr != moved)
+      fail($sformatf("mainreset: first answer taken is for %06h, expected %06h", rsp_last_addr, moved));
+    l1_release();
+    l1_hold_new = 1'b0;
     ahb_wait(first_index);
     first_status = cmd_status[first_index];
     if (first_status == CmdOkay && cmd_rdata[first_index] != 32'h0) fail("mainreset: CTRL not 0 after the reset");
@@ -1848,12 +2226,13 @@ module trv_tile_tb;
     reg_check(RegCtrl, 32'h0);
     reg_check(RegDropped, 32'(spurious));
 
-    // lost rays are offered again, after the ray at the port
+    // lost rays are offered again, after the ray at the port, on the tree moved onto the stale address
     for (int i = 0; i < lost_count; i++)
       schedule_ray(sched_bank[lost_list[i]], sched_ray[lost_list[i]], sched_tag[lost_list[i]], 0);
     note($sformatf("%0d rays lost in the reset are offered again", lost_count));
-    reg_write(RegBase, {8'h0, case_base[0]});
-    first_req_addr  = case_base[0];
+    reg_write(RegBase, {8'h0, moved});
+    region_set(0, 0, moved);
+    first_req_addr  = moved;
     first_req_armed = 1'b1;
     first_after = src_pos;
     l1_in_order = 1'b1;
@@ -1879,6 +2258,98 @@ module trv_tile_tb;
     wait_quiet(400000);
     if (first_req_armed) fail("mainreset: no fill request after the reset");
     check_counters(1'b1, 1'b0);
+
+    // stale answer taken while the new request for its address waits at the port (MatchOnlyEarlier)
+    reg_write(RegCmd, 32'h1);
+    lost_before = lost_count;
+    l1_in_order = 1'b0;
+    l1_lat_min  = 40;
+    l1_lat_max  = 100;
+    schedule_case(0, 0, 150, 0);
+    start = cycle;
+    while (rays_active() < 16 || stale_candidate(moved) < 0) begin
+      @(posedge clk);
+      if (cycle - start > 50000) fail("mainreset: no fill outstanding for the second reset");
+    end
+    stale = stale_candidate(moved);
+    l1_hold_all();
+    @(negedge clk) rst_n = 1'b0;
+    start = cycle;
+    while (rst_low_edges < 30 || tri_count > 0) begin
+      @(posedge clk);
+      if (cycle - start > 1000) fail("mainreset: hit returns still queued in the second reset");
+    end
+    for (int i = 0; i < MaxPending; i++) if (i != stale) pend_held[i] = 1'b0;
+    l1_hold_new = 1'b0;
+    @(negedge clk) rst_n = 1'b1;
+    released = cycle;
+    while (pend_count > 1) begin
+      @(posedge clk);
+      if (cycle - released > 3000) fail("mainreset: answers from before the second reset not taken");
+    end
+    moved = pend_addr[stale];
+    hclk_wait(8);
+    reg_write(RegBase, {8'h0, moved});
+    region_set(0, 0, moved);
+    for (int i = lost_before; i < lost_count; i++)
+      schedule_ray(sched_bank[lost_list[i]], sched_ray[lost_list[i]], sched_tag[lost_list[i]], 0);
+    first_req_addr  = moved;
+    first_req_armed = 1'b1;
+    req_hold        = 1'b1;
+    set_enable(1'b1);
+    start = cycle;
+    while (!(node_req_valid && node_req_addr == moved)) begin
+      @(posedge clk);
+      if (cycle - start > 3000) fail("mainreset: no fill request for the root after the second reset");
+    end
+    clk_wait(10);
+    l1_present(stale);
+    start = cycle;
+    while (pend_valid[stale]) begin
+      @(posedge clk);
+      if (cycle - start > 100) fail("mainreset: answer from before the second reset not taken");
+    end
+    note($sformatf("answer for %06h from before the reset taken while the new request waits at the port", moved));
+    clk_wait(30);
+    req_hold = 1'b0;
+    wait_quiet(400000);
+    if (first_req_armed) fail("mainreset: no fill request after the second reset");
+    check_counters(1'b1, 1'b0);
+
+    // first access after a short reset: OKAY with its effect, or ERROR with none
+    okay_count = 0;
+    outcomes   = "";
+    for (int delay = 0; delay < 24; delay++) begin
+      @(negedge clk) rst_n = 1'b0;
+      clk_wait(10);
+      @(negedge clk) rst_n = 1'b1;
+      clk_wait(delay);
+      value = 32'h00A5_0000 | 32'(delay);
+      ahb_push(1'b1, RegBase, value, 3'd2, TransNonseq, 1'b1, 1'b0, 0, index);
+      ahb_wait(index);
+      start = cycle;
+      do begin
+        ahb_push(1'b0, RegBase, '0, 3'd2, TransNonseq, 1'b1, 1'b0, 0, readback);
+        ahb_wait(readback);
+        if (cycle - start > 2000) fail("mainreset: BASE not readable after a short reset");
+      end while (cmd_status[readback] != CmdOkay);
+      if (cmd_status[index] == CmdOkay) begin
+        okay_count++;
+        outcomes = {outcomes, "O"};
+        if (cmd_rdata[readback] != value)
+          fail($sformatf("mainreset: first write of BASE %0d cycles after rst_n got OKAY, BASE reads %08h",
+                         delay, cmd_rdata[readback]));
+      end else if (cmd_status[index] == CmdError) begin
+        outcomes = {outcomes, "E"};
+        if (cmd_rdata[readback] != 32'h0)
+          fail($sformatf("mainreset: first write of BASE %0d cycles after rst_n got ERROR, BASE reads %08h",
+                         delay, cmd_rdata[readback]));
+      end else begin
+        fail($sformatf("mainreset: first write of BASE %0d cycles after rst_n ended with status %0d", delay, cmd_status[index]));
+      end
+    end
+    note($sformatf("first write after a short reset, delays 0 to 23 clk cycles: %s", outcomes));
+    if (okay_count == 0) fail("mainreset: no first access after rst_n got OKAY");
     finish_pass();
   endtask
 
@@ -2016,16 +2487,17 @@ module trv_tile_tb;
 
   task automatic test_regs();
     logic [31:0] data, visits_before;
-    int          index, second;
+    logic [23:0] skip;
+    int          index, second, term_ray;
     logic [11:0] unmapped [8] = '{12'h034, 12'h038, 12'h040, 12'h07C, 12'h400, 12'hFFC, 12'h002, 12'h00D};
     load_case(0, "directed");
     power_on();
     defaults();
     region_set(0, 0, case_base[0]);
 
-    // reset values, and CMD is not read back as an action
+    // reset values, and a read of CMD is refused
     check_reset_values();
-    any_response(1'b0, RegCmd, '0);
+    expect_error(1'b0, RegCmd, '0, 3'd2);
 
     // CTRL and BASE hold only their fields
     reg_write(RegCtrl, 32'hFFFF_FFFE);
@@ -2037,12 +2509,12 @@ module trv_tile_tb;
     reg_write(RegBase, 32'h0000_0000);
     reg_check(RegBase, 32'h0);
 
-    // read-only registers ignore writes
+    // writes to read-only registers are refused
     for (logic [11:0] addr = RegStatus; addr <= RegDropped; addr += 12'h4) begin
-      any_response(1'b1, addr, 32'hFFFF_FFFF);
+      expect_error(1'b1, addr, 32'hFFFF_FFFF, 3'd2);
       reg_check(addr, 32'h0);
     end
-    any_response(1'b1, RegId, 32'h0);
+    expect_error(1'b1, RegId, 32'h0, 3'd2);
     reg_check(RegId, IdValue);
 
     // ERROR for unmapped addresses and other sizes, with no effect
@@ -2123,7 +2595,7 @@ module trv_tile_tb;
     reg_check(RegCycles, 32'h0);
     zero_shadows();
 
-    // a warm rerun needs no fill, CMD writes of 0 and reads of CMD do nothing
+    // a warm rerun needs no fill, CMD writes of 0 and refused reads of CMD do nothing
     set_enable(1'b1);
     schedule_case(0, 0, case_rays[0], 0);
     wait_quiet(100000);
@@ -2131,7 +2603,7 @@ module trv_tile_tb;
     reg_check(RegFills, 32'h0);
     reg_read(RegVisits, visits_before);
     reg_write(RegCmd, 32'h0);
-    any_response(1'b0, RegCmd, '0);
+    expect_error(1'b0, RegCmd, '0, 3'd2);
     reg_check(RegVisits, visits_before);
     check_counters(1'b1, 1'b1);
 
@@ -2167,6 +2639,35 @@ module trv_tile_tb;
     set_enable(1'b1);
     wait_quiet(100000);
     if (first_req_armed) fail("regs: no fill request after INVALIDATE and CLEAR_COUNTERS");
+    check_counters(1'b1, 1'b0);
+
+    // BUSY clear and BASE taken with a fill outstanding and every slot empty
+    term_ray = find_term_ray(0, skip);
+    if (term_ray < 0) fail("regs: no directed ray ends on a term return at a leaf with a skip link");
+    reg_write(RegCmd, 32'h1);
+    tri_lat_min     = 20;
+    tri_lat_max     = 20;
+    l1_lat_min      = 10;
+    l1_lat_max      = 10;
+    l1_hold_on_term = 1'b1;
+    schedule_ray(0, term_ray, case_tag(0, term_ray), 0);
+    wait_rays(20000);
+    clk_wait(60);
+    l1_hold_on_term = 1'b0;
+    l1_hold_new     = 1'b0;
+    if (pending_held() != 1)
+      fail($sformatf("regs: %0d fills held after ray %0d retired on a term return, expected one", pending_held(), term_ray));
+    reg_check(RegStatus, 32'h0);
+    clk_wait(200);
+    reg_check(RegStatus, 32'h0);
+    set_enable(1'b0);
+    for (int i = 0; i < MaxPending; i++) if (pend_valid[i]) pend_oldgen[i] = 1'b1;
+    reg_write(RegBase, 32'h0000_0100);
+    reg_check(RegBase, 32'h0000_0100);
+    reg_write(RegBase, {8'h0, case_base[0]});
+    l1_release();
+    set_enable(1'b1);
+    wait_quiet(20000);
     check_counters(1'b1, 1'b0);
     reg_check(RegId, IdValue);
     finish_pass();
@@ -2240,7 +2741,7 @@ module trv_tile_tb;
 
   initial begin
     logic [31:0] seed = 32'h0;
-    real         limit_us = 200.0;
+    real         limit_us = 1000.0;
 
     for (int slot = 0; slot < NumSlots; slot++) begin
       slot_count[slot]   = 0;
@@ -2252,7 +2753,10 @@ module trv_tile_tb;
       pend_injected[i] = 1'b0;
       pend_oldgen[i]   = 1'b0;
     end
-    for (int i = 0; i < MaxAnswerQ; i++) tri_valid[i] = 1'b0;
+    for (int i = 0; i < MaxAnswerQ; i++) begin
+      tri_valid[i] = 1'b0;
+      tri_held[i]  = 1'b0;
+    end
     region_on[0] = 1'b0;
     region_on[1] = 1'b0;
     zero_shadows();
