@@ -372,10 +372,12 @@ sent if no valid entry holds that address (current or not) and an entry is
 free. The lowest free entry is then written as current and the address is
 queued for ``node_req``. The sent flag is set when the request leaves on
 ``node_req``. With the table full, the pass replays and no request is
-sent.
+sent. Every tag miss can request a fill, including a pass that takes Table 9
+row 1 and retires its ray.
 
-Invalidate and a write to the base register clear every current flag and
-every cache valid bit in one cycle. A reset clears every valid bit and every
+Invalidate and an accepted write to the base register, even of an
+unchanged value, clear every current flag and every cache valid bit in one
+cycle. A reset clears every valid bit and every
 entry. A cleared current flag stands for an older generation of the cache.
 Flags are used in place of a generation count, because a count wraps after
 a few advances and a late response could then match again.
