@@ -138,14 +138,15 @@ module trv_adv #(
   assign leaf_push = pass_valid && want_leaf && leaf_credit;
   assign visit     = advance || leaf_push || (done_push && !pass.retire);
 
-  // A retiring pass replayed for want of a credit writes node 0, so the retire is not lost.
+  // Row 1 writes node 0 even when replayed for want of a done credit, so a
+  // term return is not lost and the next pass retires the ray.
   always_comb begin
-    if (leaf_push) begin
+    if (pass.retire) begin
+      written_node = 24'd0;
+    end else if (leaf_push) begin
       written_node = pass.skip;
     end else if (advance) begin
       written_node = next_node;
-    end else if (pass.retire && !done_push) begin
-      written_node = 24'd0;
     end else begin
       written_node = pass.node;
     end
@@ -172,6 +173,8 @@ module trv_adv #(
     end
   end
 
+  // A new ray keeps its flag through replays until a pass visits the root.
+  // Its replayed pass writes node 0, which would otherwise read as row 1.
   always_ff @(posedge adv_clk) begin
     s13_slot   <= pass.slot;
     s13_wait   <= leaf_push;

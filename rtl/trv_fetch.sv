@@ -214,152 +214,110 @@ module trv_fetch #(
   // ==========================================================================
 
   logic [Entries-1:0] entry_valid_q;
+  logic [Entries-1:0] entry_current_q;
+  logic [Entries-1:0] entry_sent_q;
   logic [23:0]        entry_address_q [Entries];
   logic [23:0]        entry_index_q   [Entries];
-  logic [1:0]         entry_gen_q     [Entries];
-  logic [1:0]         gen_q;
 
+  logic               miss_q;
+  logic [23:0]        miss_address_q;
+  logic [23:0]        miss_index_q;
+  logic               filled_q;
+  logic               refill;
   logic [Entries-1:0] lookup_match;
   logic [2:0]         free_entry;
-  logic               table_full;
   logic               alloc;
   logic [Entries-1:0] alloc_sel;
+  logic [Entries-1:0] sent_sel;
   logic [Entries-1:0] release_sel;
-  logic [23:0]        base_q;
-  logic               base_moved;
-  logic               rebase_q;
-  logic [2:0]         rebase_entry_q;
-  logic [23:0]        rebase_index;
-  logic [23:0]        rebase_address_q;
-  logic [2:0]         rebase_target_q;
-  logic               rebase_write_q;
 
-  // Entries are looked up by index to keep the address adder off the allocation
-  // path. After a base write, which is taken only while the tile is idle, the
-  // index of each entry is made relative to the new base, one entry per cycle,
-  // and nothing is allocated meanwhile.
+  // The table is searched by address one cycle after the tag compare, so that
+  // neither the tag RAM output nor the adder feeds the search.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      miss_q   <= 1'b0;
+      filled_q <= 1'b0;
+    end else begin
+      miss_q   <= s3_miss;
+      filled_q <= fill_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    miss_address_q <= s3_address;
+    miss_index_q   <= s3_node_q;
+  end
+
+  // The pass issued just before a fill bubble reads the old line, and its entry
+  // is freed before the search, so it must not ask for the same node again.
+  assign refill = filled_q && (fill_index_q == miss_index_q);
+
   always_comb begin
     free_entry = '0;
     for (int e = Entries - 1; e >= 0; e--) begin
-      lookup_match[e] = entry_valid_q[e] && (entry_index_q[e] == s3_node_q);
+      lookup_match[e] = entry_valid_q[e] && (entry_address_q[e] == miss_address_q);
       if (!entry_valid_q[e]) begin
         free_entry = 3'(e);
       end
     end
-    table_full = &entry_valid_q;
-    alloc      = s3_miss && !(|lookup_match) && !table_full && !base_moved && !rebase_q && !rebase_write_q;
+    alloc = miss_q && !(|lookup_match) && !(&entry_valid_q) && !refill;
     for (int e = 0; e < Entries; e++) begin
       alloc_sel[e] = alloc && (free_entry == 3'(e));
     end
   end
 
+  // Invalidate and base writes make every entry old. An entry allocated in the
+  // cycle of an advance is old as well, because its pass read the line before it.
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_valid_q <= '0;
+      entry_valid_q   <= '0;
+      entry_current_q <= '0;
+      entry_sent_q    <= '0;
     end else begin
-      entry_valid_q <= (entry_valid_q & ~release_sel) | alloc_sel;
-    end
-  end
-
-  // The address is written a cycle after the entry, so the adder has a cycle to itself.
-  logic               alloc_late_q;
-  logic [2:0]         alloc_entry_q;
-  logic [23:0]        alloc_address_q;
-  logic [Entries-1:0] address_late;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      alloc_late_q <= 1'b0;
-    end else begin
-      alloc_late_q <= alloc;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    alloc_entry_q   <= free_entry;
-    alloc_address_q <= s3_address;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < Entries; e++) begin
-      if (alloc_sel[e]) begin
-        entry_gen_q[e] <= gen_q;
-      end
-      if (address_late[e]) begin
-        entry_address_q[e] <= alloc_address_q;
-      end
-    end
-  end
-
-  always_comb begin
-    for (int e = 0; e < Entries; e++) begin
-      address_late[e] = alloc_late_q && (alloc_entry_q == 3'(e));
+      entry_valid_q   <= (entry_valid_q & ~release_sel) | alloc_sel;
+      entry_current_q <= (entry_current_q | alloc_sel) & {Entries{!cache_flush}};
+      entry_sent_q    <= (entry_sent_q & ~alloc_sel) | sent_sel;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < Entries; e++) begin
       if (alloc_sel[e]) begin
-        entry_index_q[e] <= s3_node_q;
-      end else if (rebase_write_q && (rebase_target_q == 3'(e))) begin
-        entry_index_q[e] <= rebase_index;
+        entry_address_q[e] <= miss_address_q;
+        entry_index_q[e]   <= miss_index_q;
       end
-    end
-  end
-
-  // base change walk
-  assign base_moved   = base != base_q;
-  assign rebase_index = rebase_address_q - base;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      base_q         <= '0;
-      rebase_q       <= 1'b0;
-      rebase_entry_q <= '0;
-      rebase_write_q <= 1'b0;
-    end else begin
-      base_q         <= base;
-      rebase_write_q <= rebase_q;
-      if (base_moved) begin
-        rebase_q       <= 1'b1;
-        rebase_entry_q <= '0;
-      end else if (rebase_q) begin
-        rebase_q       <= rebase_entry_q != 3'(Entries - 1);
-        rebase_entry_q <= rebase_entry_q + 3'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    rebase_address_q <= entry_address_q[rebase_entry_q];
-    rebase_target_q  <= rebase_entry_q;
-  end
-
-  // Invalidate and base writes move the generation on, so older fills are dropped.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      gen_q <= '0;
-    end else if (cache_flush) begin
-      gen_q <= gen_q + 2'd1;
     end
   end
 
   // request queue, one word per entry at most
-  logic req_full;
+  logic [26:0] req_head;
+  logic [2:0]  req_entry;
+  logic        req_pop;
+  logic        req_full;
 
   trv_fifo #(
-    .Width (24),
+    .Width (27),
     .Depth (Entries)
   ) u_req_fifo (
     .clk        (clk),
     .rst        (rst),
-    .push       (alloc_late_q),
-    .push_data  (alloc_address_q),
-    .pop        (node_req_valid && node_req_ready),
+    .push       (alloc),
+    .push_data  ({free_entry, miss_address_q}),
+    .pop        (req_pop),
     .head_valid (node_req_valid),
-    .head_data  (node_req_addr),
+    .head_data  (req_head),
     .full       (req_full)
   );
+
+  assign req_pop       = node_req_valid && node_req_ready;
+  assign req_entry     = req_head[26:24];
+  assign node_req_addr = req_head[23:0];
+
+  always_comb begin
+    for (int e = 0; e < Entries; e++) begin
+      sent_sel[e] = req_pop && (req_entry == 3'(e));
+    end
+  end
 
   // ==========================================================================
   // Fill responses
@@ -367,6 +325,7 @@ module trv_fetch #(
 
   logic               rsp_full_q;
   logic               rsp_checked_q;
+  logic [Entries-1:0] rsp_eligible_q;
   logic               fill_pending_q;
   logic [2:0]         fill_entry_q;
   logic               rsp_take;
@@ -374,33 +333,45 @@ module trv_fetch #(
   logic [Entries-1:0] rsp_match;
   logic [Entries-1:0] rsp_current;
   logic [2:0]         rsp_entry;
-  logic               fill_current;
-  logic [Entries-1:0] fill_sel;
 
   assign node_rsp_ready = !rsp_full_q && !rst;
   assign rsp_take       = node_rsp_valid && node_rsp_ready;
   assign rsp_check      = rsp_full_q && !rsp_checked_q;
 
+  // A response may answer only requests that had left when it was taken. An
+  // answer from before a reset would otherwise complete a newer, unsent entry
+  // for the same address. A request leaving in the cycle of the take is not
+  // eligible, because it cannot have been answered yet.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_eligible_q <= '0;
+    end else if (rsp_take) begin
+      rsp_eligible_q <= entry_valid_q & entry_sent_q & ~release_sel;
+    end else begin
+      rsp_eligible_q <= rsp_eligible_q & ~release_sel;
+    end
+  end
+
   always_comb begin
     rsp_entry = '0;
     for (int e = 0; e < Entries; e++) begin
-      rsp_match[e]   = entry_valid_q[e] && !address_late[e] && (entry_address_q[e] == rsp_data_q[279:256]);
-      rsp_current[e] = rsp_match[e] && (entry_gen_q[e] == gen_q);
+      rsp_match[e]   = rsp_eligible_q[e] && (entry_address_q[e] == rsp_data_q[279:256]);
+      rsp_current[e] = rsp_match[e] && entry_current_q[e];
       if (rsp_match[e]) begin
         rsp_entry = 3'(e);
       end
     end
   end
 
-  // fill write in the bubble
-  assign fill_current = entry_gen_q[fill_entry_q] == gen_q;
-  assign fill_write   = s2_bubble_q && fill_current && !cache_flush;
-  assign count_fill   = fill_write;
+  // An advance after the compare, or in the cycle of the write, drops the
+  // write. The bubble frees its entry either way.
+  assign fill_write = s2_bubble_q && entry_current_q[fill_entry_q] && !cache_flush;
+  assign count_fill = fill_write;
 
   always_comb begin
     for (int e = 0; e < Entries; e++) begin
-      fill_sel[e]    = s2_bubble_q && (fill_entry_q == 3'(e));
-      release_sel[e] = fill_sel[e] || (rsp_check && !(|rsp_current) && rsp_match[e]);
+      release_sel[e] = (s2_bubble_q && (fill_entry_q == 3'(e)))
+                       || (rsp_check && rsp_match[e] && !entry_current_q[e]);
     end
   end
 
@@ -496,7 +467,26 @@ module trv_fetch #(
   // Checks
   // ==========================================================================
 
-  a_req_room: assert property (@(posedge clk) disable iff (rst) !(alloc_late_q && req_full));
-  a_one_match: assert property (@(posedge clk) disable iff (rst) (rsp_match & (rsp_match - 1'b1)) == '0);
+  // Flops start unknown, and the gated ones are reset only once their gate has
+  // opened, so the checks wait for four cycles of reset.
+  logic [2:0] reset_cycles_q;
+  logic       checks_off;
+
+  initial reset_cycles_q = '0;
+
+  always_ff @(posedge clk) begin
+    if (rst && (reset_cycles_q != 3'd4)) begin
+      reset_cycles_q <= reset_cycles_q + 3'd1;
+    end
+  end
+
+  assign checks_off = rst || (reset_cycles_q != 3'd4);
+
+  a_req_room: assert property (@(posedge clk) disable iff (checks_off) !(alloc && req_full));
+  a_one_entry: assert property (@(posedge clk) disable iff (checks_off) (lookup_match & (lookup_match - 1'b1)) == '0);
+  a_one_match: assert property (@(posedge clk) disable iff (checks_off) (rsp_match & (rsp_match - 1'b1)) == '0);
+  a_eligible: assert property (@(posedge clk) disable iff (checks_off) (rsp_eligible_q & ~entry_valid_q) == '0);
+  a_sent: assert property (@(posedge clk) disable iff (checks_off)
+    !req_pop || (entry_valid_q[req_entry] && !entry_sent_q[req_entry]));
 
 endmodule

@@ -220,7 +220,21 @@ module trv_queues #(
   // Checks
   // ==========================================================================
 
-  a_leaf_room: assert property (@(posedge clk) disable iff (rst) !(leaf_push && leaf_full));
-  a_done_room: assert property (@(posedge clk) disable iff (rst) !(done_push && done_full));
+  // Flops start unknown, so the checks wait for four cycles of reset.
+  logic [2:0] reset_cycles_q;
+  logic       checks_off;
+
+  initial reset_cycles_q = '0;
+
+  always_ff @(posedge clk) begin
+    if (rst && (reset_cycles_q != 3'd4)) begin
+      reset_cycles_q <= reset_cycles_q + 3'd1;
+    end
+  end
+
+  assign checks_off = rst || (reset_cycles_q != 3'd4);
+
+  a_leaf_room: assert property (@(posedge clk) disable iff (checks_off) !(leaf_push && leaf_full));
+  a_done_room: assert property (@(posedge clk) disable iff (checks_off) !(done_push && done_full));
 
 endmodule

@@ -377,6 +377,8 @@ module trv_sched #(
   // The done pop follows ray_done_ready, so it is kept away from the count adder.
   assign slots_busy_d = ray_load || ((resident_q != '0) && !((resident_q == 9'd1) && done_pop));
 
+  // STATUS.BUSY and the BASE check see the slots only, while the gates and
+  // the wake-up also wait for outstanding fills.
   always_ff @(posedge clk) begin
     if (rst) begin
       resident_q   <= '0;
@@ -407,11 +409,26 @@ module trv_sched #(
   // Checks
   // ==========================================================================
 
-  a_hit_head: assert property (@(posedge clk) disable iff (rst)
+  // Flops start unknown, and the gated ones are reset only once their gate has
+  // opened, so the checks wait for four cycles of reset.
+  logic [2:0] reset_cycles_q;
+  logic       checks_off;
+
+  initial reset_cycles_q = '0;
+
+  always_ff @(posedge clk) begin
+    if (rst && (reset_cycles_q != 3'd4)) begin
+      reset_cycles_q <= reset_cycles_q + 3'd1;
+    end
+  end
+
+  assign checks_off = rst || (reset_cycles_q != 3'd4);
+
+  a_hit_head: assert property (@(posedge clk) disable iff (checks_off)
     !hit_head_valid || (wait_q[hit_head_slot] && queued_q[hit_head_slot]));
-  a_issue_ready: assert property (@(posedge clk) disable iff (rst) !issue_ready || ready_q[rr_slot]);
-  a_busy: assert property (@(posedge clk) disable iff (rst) slots_busy_q == (resident_q != 9'd0));
-  a_outcome: assert property (@(posedge clk) disable iff (rst)
+  a_issue_ready: assert property (@(posedge clk) disable iff (checks_off) !issue_ready || ready_q[rr_slot]);
+  a_busy: assert property (@(posedge clk) disable iff (checks_off) slots_busy_q == (resident_q != 9'd0));
+  a_outcome: assert property (@(posedge clk) disable iff (checks_off)
     !s13_valid || (occupied_q[s13_slot] && !ready_q[s13_slot] && !wait_q[s13_slot]));
 
 endmodule

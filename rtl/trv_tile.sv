@@ -560,8 +560,23 @@ module trv_tile #(
     end
   end
 
+  // Flops start unknown, and the gated ones are reset only once their gate has
+  // opened, so the checks wait for four cycles of reset.
+  logic [2:0] reset_cycles_q;
+  logic       checks_off;
+
+  initial reset_cycles_q = '0;
+
+  always_ff @(posedge clk) begin
+    if (rst && (reset_cycles_q != 3'd4)) begin
+      reset_cycles_q <= reset_cycles_q + 3'd1;
+    end
+  end
+
+  assign checks_off = rst || (reset_cycles_q != 3'd4);
+
   // every pass issued at stage 1 writes its pointer word at stage 13
-  a_step_write: assert property (@(posedge clk) disable iff (rst) s13_valid == step_valid_q[12]);
-  a_step_slot: assert property (@(posedge clk) disable iff (rst) !s13_valid || (s13_slot == step_slot_q[12]));
+  a_step_write: assert property (@(posedge clk) disable iff (checks_off) s13_valid == step_valid_q[12]);
+  a_step_slot: assert property (@(posedge clk) disable iff (checks_off) !s13_valid || (s13_slot == step_slot_q[12]));
 
 endmodule
