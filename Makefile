@@ -1,0 +1,144 @@
+# ============================================================================
+# Makefile : trv_tile flow and project targets
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+DESIGN    := trv_tile
+BUILD     ?= build/$(DESIGN)
+THREADS   ?= 8
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+OPENROAD  ?= openroad
+YOSYS     ?= yosys
+PLACED_DB ?= $(BUILD)/3_1_gpl.odb
+
+# Yosys and ABC write their scratch files under TMPDIR.
+export TMPDIR := /tmp
+export BUILD_DIR := $(BUILD)
+export THREADS
+ifdef MACRO_PLAN
+export MACRO_PLAN
+endif
+
+STAMPS := $(BUILD)/stamps
+LOGS   := $(BUILD)/logs
+
+SETTINGS := flow/settings.tcl
+LOAD     := flow/load.tcl $(SETTINGS)
+SDC      := constraints/trv_tile_flow.sdc constraints/trv_tile_func.sdc
+
+.PHONY: synth floorplan gpl place check-floorplan check-floorplan-fault cases model bench clean-flow FORCE
+.DELETE_ON_ERROR:
+
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+gpl:       $(BUILD)/3_1_gpl.odb
+place:     $(BUILD)/3_place.odb $(BUILD)/reports/3_place.png
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage reruns when the hash of its inputs and settings changes, not when a
+# date does. The stamp file is rewritten only when its content differs.
+define stamp
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $(STAMPS) $(LOGS) $(BUILD)/reports
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+TIME        = /usr/bin/time -f "$@: %e s, %M kB"
+run_tcl    = $(TIME) $(OPENROAD) -no_init -exit $(1) 2>&1 | tee $(LOGS)/$(2).log
+run_python = $(TIME) $(OPENROAD) -python -exit $(1) 2>&1 | tee $(LOGS)/$(2).log
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+$(eval $(call stamp,1_synth,$(RTL_FILES) flow/synth.tcl $(SETTINGS),$(RTL_FILES)))
+$(BUILD)/1_synth.v: $(STAMPS)/1_synth.sha256
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in rtl/"; exit 1; }
+	RTL_FILES="$(RTL_FILES)" $(TIME) $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log | tail -n 1
+	@cat $(BUILD)/reports/synth_units.txt
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+$(eval $(call stamp,2_1_netlist,$(BUILD)/1_synth.v flow/netlist.tcl $(LOAD) $(SDC)))
+$(BUILD)/2_1_netlist.odb: $(STAMPS)/2_1_netlist.sha256
+	$(call run_tcl,flow/netlist.tcl,2_1_netlist)
+
+$(eval $(call stamp,2_2_scan,$(BUILD)/2_1_netlist.odb flow/scan_swap.py))
+$(BUILD)/2_2_scan.odb: $(STAMPS)/2_2_scan.sha256
+	$(call run_python,flow/scan_swap.py $(BUILD)/2_1_netlist.odb $@ $(BUILD)/reports/scan_swap.txt,2_2_scan)
+
+$(eval $(call stamp,2_3_outline,$(BUILD)/2_2_scan.odb flow/outline.tcl $(LOAD)))
+$(BUILD)/2_3_outline.odb: $(STAMPS)/2_3_outline.sha256
+	$(call run_tcl,flow/outline.tcl,2_3_outline)
+
+$(eval $(call stamp,2_4_macros,$(BUILD)/2_3_outline.odb flow/place_macros.py $(SETTINGS),$(MACRO_PLAN)))
+$(BUILD)/2_4_macros.odb: $(STAMPS)/2_4_macros.sha256
+	$(call run_python,flow/place_macros.py $(BUILD)/2_3_outline.odb $@ $(BUILD)/reports/macros.txt,2_4_macros)
+
+$(eval $(call stamp,2_5_pins,$(BUILD)/2_4_macros.odb flow/place_pins.py $(SETTINGS)))
+$(BUILD)/2_5_pins.odb: $(STAMPS)/2_5_pins.sha256
+	$(call run_python,flow/place_pins.py $(BUILD)/2_4_macros.odb $@ $(BUILD)/reports/pins.txt,2_5_pins)
+
+$(eval $(call stamp,2_6_grid,$(BUILD)/2_5_pins.odb flow/pdn.tcl $(LOAD)))
+$(BUILD)/2_6_grid.odb: $(STAMPS)/2_6_grid.sha256
+	$(call run_tcl,flow/pdn.tcl,2_6_grid)
+
+$(eval $(call stamp,2_floorplan,$(BUILD)/2_6_grid.odb flow/regions.py $(SETTINGS)))
+$(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.sha256
+	$(call run_python,flow/regions.py $(BUILD)/2_6_grid.odb $@ $(BUILD)/reports/regions.txt,2_floorplan)
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+$(eval $(call stamp,3_1_gpl,$(BUILD)/2_floorplan.odb flow/global_place.tcl $(LOAD) $(SDC)))
+$(BUILD)/3_1_gpl.odb: $(STAMPS)/3_1_gpl.sha256
+	$(call run_tcl,flow/global_place.tcl,3_1_gpl)
+
+$(eval $(call stamp,3_2_chains,$(BUILD)/3_1_gpl.odb flow/scan_chains.py $(SETTINGS)))
+$(BUILD)/3_2_chains.odb: $(STAMPS)/3_2_chains.sha256
+	$(call run_python,flow/scan_chains.py $(BUILD)/3_1_gpl.odb $@ $(BUILD)/reports/scan_chains.txt,3_2_chains)
+
+$(eval $(call stamp,3_place,$(BUILD)/3_2_chains.odb flow/detail_place.tcl $(LOAD) $(SDC)))
+$(BUILD)/3_place.odb: $(STAMPS)/3_place.sha256
+	$(call run_tcl,flow/detail_place.tcl,3_place)
+
+$(BUILD)/reports/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl
+	PICTURE_DB=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/picture.tcl \
+	    > $(LOGS)/3_place_picture.log 2>&1
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check-floorplan: $(BUILD)/2_floorplan.odb $(PLACED_DB)
+	$(OPENROAD) -python -exit scripts/check_floorplan.py \
+	    --floorplan $(BUILD)/2_floorplan.odb --placed $(PLACED_DB) --settings $(SETTINGS)
+
+check-floorplan-fault: $(BUILD)/2_floorplan.odb $(PLACED_DB)
+	$(OPENROAD) -python -exit scripts/check_floorplan_fault.py \
+	    --floorplan $(BUILD)/2_floorplan.odb --placed $(PLACED_DB) --settings $(SETTINGS) --out $(BUILD)/fault
+
+# ============================================================================
+# Project targets
+# ============================================================================
+
+cases:
+	python3 model/gen_cases.py
+
+model:
+	$(MAKE) -C protocol model
+
+bench:
+	signoff run signoff/trv_tile.toml --only design,bench --out build/signoff-bench
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,74 @@
+# ============================================================================
+# pdn.tcl : tap cells and the power grid
+# ============================================================================
+
+source flow/load.tcl
+read_design_db 2_5_pins.odb
+
+# ============================================================================
+# Tap cells
+# ============================================================================
+
+# The halo also cuts the rows around each macro, which is the macro keep-out.
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master  TAPCELL_ASAP7_75t_L \
+    -halo_width_x $macro_halo \
+    -halo_width_y $macro_halo
+
+# ============================================================================
+# Supply nets
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset 5.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default via array between M6 and M7 breaks the V6 spacing rule, and the
+# one between M8 and M9 the wire rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# Macro grid
+# ============================================================================
+
+# M5 straps run across every macro and pick up its M4 supply pins.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_names \
+    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_macro_pitch -offset 0.300
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check_supplies
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+check_macros
+
+write_db $build_dir/2_6_grid.odb

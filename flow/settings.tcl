@@ -1,0 +1,146 @@
+# ============================================================================
+# settings.tcl : flow settings shared by every stage
+# ============================================================================
+
+# ============================================================================
+# Platform
+# ============================================================================
+
+set design_name      trv_tile
+set platform_dir     $::env(FLOW_HOME)/platforms/asap7
+set lib_dir          $platform_dir/lib/NLDM
+set lef_dir          $platform_dir/lef
+
+set tech_lef         $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs        [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+                           $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_names      {fakeram7_64x256 fakeregfile_128x64 fakeram_256x128 fakeram7_256x32}
+
+# The macros have a typical view only, so every corner reads it.
+set macro_libs       {}
+set macro_lefs       {}
+foreach macro $macro_names {
+    lappend macro_libs $lib_dir/$macro.lib
+    lappend macro_lefs $lef_dir/$macro.lef
+}
+
+proc corner_libs {corner vts} {
+    global lib_dir
+    set dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+    set files {}
+    foreach vt $vts {
+        dict for {group date} $dates {
+            set name $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib
+            if {[file exists $name.gz]} { set name $name.gz }
+            lappend files $name
+        }
+    }
+    return $files
+}
+
+set corners          {ss ff}
+set corner_names     {ss SS ff FF}
+set synth_vts        {LVT}
+set place_vts        {LVT SLVT}
+
+set site_name        asap7sc7p5t
+set tracks_tcl       $platform_dir/openRoad/make_tracks.tcl
+set rc_tcl           $platform_dir/setRC.tcl
+
+# Weak xp/x1p cells are barred as on the platform, and DFFHQx4 because it has
+# no scan twin.
+set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+set tie_high         {TIEHIx1_ASAP7_75t_L H}
+set tie_low          {TIELOx1_ASAP7_75t_L L}
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+set clock_period_ps  889
+set abc_driver       BUFx2_ASAP7_75t_L
+set abc_load_ff      3.9
+set clock_gate_cell  ICGx2_ASAP7_75t_L
+
+# Unit prefixes and their planned cell counts
+set unit_estimates {
+    u_sched   5000
+    u_fetch   5000
+    u_box     28000
+    u_adv     4000
+    u_queues  5000
+    u_ctrl    3000
+}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set core_utilization 0.54
+set aspect_width     4
+set aspect_height    3
+set core_margin      2.16
+set macro_halo       2.0
+set grid_halo        1.0
+set macro_channel    8.0
+set macro_region_max 80.0
+set macro_plan       two_column
+if {[info exists ::env(MACRO_PLAN)] && $::env(MACRO_PLAN) ne ""} {
+    set macro_plan $::env(MACRO_PLAN)
+}
+
+# Each edge lists its ports north to south or west to east. The clocks and
+# resets sit in the middle of the south edge, next to the clock root.
+set pin_edges {
+    west  {ray_in_* node_req_* node_rsp_*}
+    east  {leaf_* hit_* ray_done_*}
+    south {ahb_* hclk hresetn clk rst_n scan_*}
+}
+
+# West pins run on M6 because the macros fill the west edge and block M1 to M4.
+set pin_layers       {west M6 east M4 south M5}
+
+# Lane bands north to south, the merge column east of them, and the strips
+# left for the east units and for the south units
+set lane_order       {u_box.u_lane0 u_box.u_lane1 u_box.u_lane2 u_box.u_lane3 u_box.u_lane4 u_box.u_lane5}
+set merge_prefix     u_box.u_merge
+set lane_utilization 0.50
+set merge_width      12.0
+set east_width       18.0
+set south_height     20.0
+set region_type      INCLUSIVE
+set clock_root_size  {10.8 5.4}
+set scan_chains      {clk 7 hclk 1}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width       0.018
+set rail_pitch       0.54
+set m5_width         0.12
+set m5_spacing       0.072
+set m5_pitch         2.7
+set m5_macro_pitch   5.4
+set m6_width         0.288
+set m6_spacing       0.096
+set m6_pitch         5.4
+set m7_width         0.544
+set m7_spacing       0.544
+set m7_pitch         21.6
+set m8_width         1.6
+set m8_spacing       1.6
+set m8_pitch         21.6
+set m9_width         1.6
+set m9_spacing       1.6
+set m9_pitch         21.6
+
+# ============================================================================
+# Placement and routing
+# ============================================================================
+
+set signal_layers    {M2 M7}
+set clock_layers     {M4 M7}
+set supply_layers    {M8 M9}
+set place_density    0.62
+set cell_padding     1
