@@ -6,35 +6,33 @@
 Design Review Record
 =====================
 
-1 Findings
-==========
+1 Plan Review
+=============
 
 The plan was reviewed before design work by reviewers who saw only the
-requirements and the plan. Each finding below came with a concrete failing
-case. The fix is now part of the specification, and every finding is covered
-by a named testbench run (``signoff run ... --only bench`` runs each
-``+test=`` entry of ``design.json``) or a protocol model (``make model``).
+requirements and the plan. Each finding came with a concrete failing case.
+The fix is now part of the specification, and every finding is covered by a
+named testbench run (``signoff run ... --only bench`` runs each ``+test=``
+entry of ``design.json``), a protocol model (``make model``) or a flow
+check. Table 1 lists the findings.
 
-Table 1 lists the findings.
-
-.. table:: Table 1. Review findings
+.. table:: Table 1. Plan review findings
 
    ==== ========= ============================================ =============================================== ==========================================
    ID   Severity  Failing case                                 Fix                                             Covered by
    ==== ========= ============================================ =============================================== ==========================================
-   R1   serious   A hit return with term reissues onto a       Every pass writes its pointer word at stage     runs ``test=hits``, ``test=thrash``;
-                  node that misses the cache and is lost, and  13, with tmax after the hit minimum; a new      model ``slots.m``
-                  a new ray whose first pass misses reads an   ray's replayed pass writes node 0 and +inf;
-                  unwritten pointer word.                      term and a null pointer retire whatever the
-                                                               tag gives (specification Table 9).
-   R2   serious   A fill requested before a base change and    Miss-table entries carry a generation;          runs ``test=rebase``,
-                  invalidate, or before a main-domain reset,   invalidate, a base write and a reset advance    ``test=mainreset``; model ``fill.m``
-                  is installed as valid with old data.         it; a response that matches no current entry
-                                                               is dropped; one entry per address
-                                                               (specification section 6).
+   R1   serious   A hit return with term reissues onto a       Every pass writes its pointer word, with tmax   runs ``test=hits``, ``test=stalls``,
+                  node that misses the cache and is lost, and  after the hit minimum; a new ray keeps its      ``test=thrash``; model ``slots.m``
+                  a new ray whose first pass misses reads an   new-ray flag until it visits the root; row 1
+                  unwritten pointer word.                      writes node 0 so term is never lost
+                                                               (specification Table 9).
+   R2   serious   A fill requested before a base change and    Miss entries carry current and sent flags;      runs ``test=rebase``,
+                  invalidate, or before a main-domain reset,   every advance clears the current flags; an      ``test=mainreset``; model ``fill.m``
+                  is installed as valid with old data.         answer matches only entries sent before it
+                                                               was taken (specification section 6).
    R3   serious   With the root gates closed at power-up, the  Each root gate's enable is (busy or reset),     gate-level runs of signoff ``gatesim``
-                  synchronous reset never reaches the gated    from a flip-flop beside the gate; reset lasts   from random and all-ones starts;
-                  flip-flops.                                  at least 8 cycles (specification 10.1, 10.3).   four-state run ``make xprop``
+                  synchronous reset never reaches the gated    from a flip-flop beside the gate that resets    from random and all-ones starts
+                  flip-flops.                                  to 1 (specification 10.1, 10.3).
    R4   serious   A ray offered right after idle is dropped,   Queues, slot states and control run on the      run ``test=idle``
                   and the last done word repeats, when the     ungated clock; the first pass after idle
                   queue clocks are gated.                      waits for the gates to open.
@@ -42,14 +40,45 @@ Table 1 lists the findings.
                   invents a register write, and the slave      either domain; the main side waits to see the   ``test=fabricreset``; unit bench of the
                   answers OKAY while the main domain is in     request low after its reset; ERROR while the    control unit
                   reset.                                       main domain is in reset (specification 10.2).
-   R6   serious   Leaf credits taken at issue deadlock the     Leaf and done credits are taken at stage 12;    runs ``test=stalls``, ``test=workload``;
+   R6   serious   Leaf credits taken at issue deadlock the     Leaf and done credits are taken at stage 14;    runs ``test=stalls``, ``test=workload``;
                   tile under a leaf_ready stall and cap the    a pass without a credit is replayed; a          model ``slots.m``
                   rate at 0.80 visits per cycle.               reissue from the hit queue needs none
                                                                (specification section 8).
    R7   serious   A leaf names a slot that no other unit can   The low tag bits name the slot; a ray for an    run ``test=reuse``; model ``slots.m``
                   map to its ray.                              occupied slot waits at the port.
-   R8   serious   The macros do not fit in the west third of   West macro region of 75 to 80 um in two         floorplan comparison at global
-                  the core.                                    columns with pin channels.                      placement; ``make check-floorplan``
+   R8   serious   The macros do not fit in the west third of   West macro region in two columns with pin       floorplan comparison at global
+                  the core.                                    channels.                                       placement; ``make check-floorplan``
    ==== ========= ============================================ =============================================== ==========================================
 
 R3, R4 and R6 were each raised twice, with the same fixes.
+
+2 Protocol Model Findings
+=========================
+
+The two Murphi models found seven further faults in the specification as
+first written. Each is kept in its model behind a switch, and ``make -C
+protocol findings`` shows that the counterexample returns when the fix is
+switched off. Table 2 lists them with the bench test that now covers each.
+
+.. table:: Table 2. Protocol model findings
+
+   ==== ============================================ =============================================== ==========================================
+   ID   Failing case                                 Fix                                             Covered by
+   ==== ============================================ =============================================== ==========================================
+   F1   A 2-bit generation wraps after four          A current flag per miss entry, cleared by       run ``test=rebase`` (4 and 16 advances)
+        advances, and a late answer is installed.    every advance.
+   F2   An advance between an answer's compare and   The fill write checks the entry again and is    run ``test=rebase`` (sweep of the
+        its fill write installs old data.            dropped after an advance.                       answer around the advance)
+   F3   An answer taken after a main-domain reset    Sent flags; an answer matches only entries      run ``test=mainreset``
+        completes a new entry whose request has not  recorded as sent when it was taken.
+        left.
+   S1   A replayed first pass clears the new-ray     The new-ray flag stays set until a pass         run ``test=hits`` (root fill held while
+        flag, and the ray then retires unvisited.    visits the root.                                new rays replay)
+   S2   A term return without a done credit is       Row 1 writes node 0 also when replayed.         run ``test=stalls`` (term rays with every
+        replayed and the ray goes on.                                                                done credit held)
+   S3   A done word taken in its pass's last stage   The done word taken wins over the stage-15      every run that reuses slots with
+        leaves the slot retiring for ever.           state write.                                    ``ray_done_ready`` high; model only for
+                                                                                                     the exact cycle
+   S4   A hit reissue of the waiting parity makes a  The parity rule covers the hit-queue head.      model ``slots.m`` only; the wait is not
+        load wait two cycles.                                                                        visible at the ports
+   ==== ============================================ =============================================== ==========================================

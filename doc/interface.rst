@@ -228,7 +228,7 @@ resource of the datapath. Stage numbers are those of datasheet Table 8.
    ==== ============================== ===================================================
    1    pointer read and pointer       Never in one cycle. A slot is not issued while its
         write of one slot              pass is in flight and can be issued again from the
-                                       cycle after its stage-13 write. Every read
+                                       cycle after its stage-15 write. Every read
                                        therefore returns the last word written.
    2    fill write and pass read of    Never in one cycle, because the write takes the
         one node line                  stage 2 of its bubble. A pass one cycle ahead of
@@ -241,7 +241,7 @@ resource of the datapath. Stage numbers are those of datasheet Table 8.
                                        ready set, so the load is written in the next
                                        cycle. Fill bubbles are not held. A loaded slot can
                                        be issued from the cycle after its load.
-   4    hit return and the stage-13    The return is checked one cycle after it arrives.
+   4    hit return and the stage-15    The return is checked one cycle after it arrives.
         write that makes its slot      The leaf leaves at the earliest in the cycle of
         wait for it                    that write, so a return that answers a leaf always
                                        finds its slot waiting, even when it comes in the
@@ -256,8 +256,8 @@ resource of the datapath. Stage numbers are those of datasheet Table 8.
                                        be loaded from the next cycle. Rays behind it wait
                                        too, and ``ray_in_ready`` falls once the buffer
                                        holds two words.
-   7    done word taken in the cycle   The slot is empty after that cycle. The stage-13
-        of its pass's stage-13 write   write leaves it neither ready nor waiting, and a
+   7    done word taken in the cycle   The slot is empty after that cycle. The stage-15
+        of its pass's stage-15 write   write leaves it neither ready nor waiting, and a
                                        new ray for it can be loaded from the next cycle.
    8    node request and its response  Not allowed. The response is offered from the
         in one cycle                   cycle after the request transfer, because a held

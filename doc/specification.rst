@@ -19,7 +19,7 @@ Embedded Applications", Hot Chips 2014, section "RayCore - MIMD T&I Unit").
 A ray whose node is not in the node cache is issued again on a later pass
 instead of stalling the pipeline.
 
-The tile issues one pass per cycle into a 13-stage pipeline. A pass reads
+The tile issues one pass per cycle into a 15-stage pipeline. A pass reads
 the ray's pointer word, fetches its node from a direct-mapped cache of 256
 nodes, tests the node's box in six slab lanes, and writes the next pointer
 word back. With 32 or more rays resident and the tree in the cache, the
@@ -234,8 +234,10 @@ retires the ray.
 5 Pipeline
 ==========
 
-A pass takes 13 cycles from issue to the pointer write, as Table 8 shows.
-An assertion in the RTL holds this latency. The specification's bound is 15.
+A pass takes 15 cycles from issue to the pointer write, as Table 8 shows,
+which is the specification's bound. An assertion in the RTL holds this
+latency. The slab lanes take seven stages, because the subtract, multiply
+and their outward rounding carry about 6 ns of logic at the SS corner.
 
 .. table:: Table 8. Pipeline stages
 
@@ -251,10 +253,10 @@ An assertion in the RTL holds this latency. The specification's bound is 15.
    4        box       operands to the lane input registers,
                       tmax = min(tmax, t) for a hit reissue, node address
                       into the miss table and the request queue
-   5 to 9   box       subtract, round, multiply, round in each lane
-   10, 11   box       entry and exit per axis, merge with tmin and tmax
-   12       adv       next pointer, credits, leaf or done into its queue
-   13       adv       pointer write, slot state update
+   5 to 11  box       subtract, round, multiply, round in each lane
+   12, 13   box       entry and exit per axis, merge with tmin and tmax
+   14       adv       next pointer, credits, leaf or done into its queue
+   15       adv       pointer write, slot state update
    ======== ========= =====================================================
 
 A slot can be issued again in the cycle after its pointer write, so the
@@ -263,10 +265,10 @@ register file never reads and writes one word in the same cycle.
 5.1 Outcome of a pass
 ---------------------
 
-Stage 12 decides each pass in the order of Table 9. The first row that
+Stage 14 decides each pass in the order of Table 9. The first row that
 applies is taken.
 
-.. table:: Table 9. Pass outcome at stage 12
+.. table:: Table 9. Pass outcome at stage 14
 
    ==== ============================================= ================== ===================
    Row  Condition                                     Pointer written    Slot after
@@ -282,7 +284,7 @@ Rows 1 and 4 need a done credit and row 3 a leaf credit. A pass that needs
 a credit and finds none is treated as row 2 (replay), except that row 1
 still writes node 0, so the term flag is not lost and the next pass retires
 the ray. Every pass writes its
-pointer word at stage 13, with tmax after the stage-4 minimum and hitseen
+pointer word at stage 15, with tmax after the stage-4 minimum and hitseen
 set when a hit return with the hit flag has come. A new ray keeps its
 new-ray flag until a pass visits the root, so a replayed first pass is
 never taken for a null pointer in row 1.
@@ -307,9 +309,9 @@ The scheduler keeps each slot's state in flip-flops (Table 10).
    retiring     the done word is queued, waits until it leaves
    ============ ===================================================
 
-A slot becomes retiring at stage 12, when its done word is queued, and
+A slot becomes retiring at stage 14, when its done word is queued, and
 empty when the done word is taken on ``ray_done``. The done word can be taken
-in the cycle of the pass's stage 13, so the stage-13 update never overwrites
+in the cycle of the pass's stage 15, so the stage-15 update never overwrites
 the state of a retiring slot. A new ray for the slot can be loaded in the
 cycle after its done word is taken.
 
@@ -515,9 +517,9 @@ merge's tmax.
 =========
 
 The leaf, hit and done queues hold 16 words each. A pass that sends a leaf
-takes a leaf credit at stage 12. The credit returns when the hit return for
+takes a leaf credit at stage 14. The credit returns when the hit return for
 that leaf leaves the hit queue, which is when its reissue is picked. A pass
-that retires a ray takes a done credit at stage 12, which returns when the
+that retires a ray takes a done credit at stage 14, which returns when the
 done word is taken on ``ray_done``. Both counts start at 16.
 
 The hit queue therefore never holds more than 16 words, and a hit return is
@@ -559,12 +561,12 @@ two-cycle ERROR response and have no effect:
    0x008   BASE      RW   [23:0] node-table base
    0x00C   STATUS    RO   [0] BUSY (a slot occupied), [24:16] rays resident
    0x010   CYCLES    RO   ``clk`` cycles with ENABLE set
-   0x014   VISITS    RO   node visits, at stage 12
+   0x014   VISITS    RO   node visits, at stage 14
    0x018   PASSES    RO   passes issued, hit reissues included, bubbles not
    0x01C   MISSES    RO   tag misses at stage 3
    0x020   FILLS     RO   lines written into the cache
-   0x024   LEAVES    RO   leaves sent, at stage 12
-   0x028   RETIRED   RO   rays retired, at stage 12
+   0x024   LEAVES    RO   leaves sent, at stage 14
+   0x028   RETIRED   RO   rays retired, at stage 14
    0x02C   HITS      RO   accepted hit returns with the hit flag
    0x030   DROPPED   RO   hit returns dropped at the enqueue check
    0x03C   ID        RO   0x5452 in [31:16], ``NumSlots`` in [8:0]
@@ -640,7 +642,7 @@ taken as new.
 
 Root clock gates feed each slab lane, the merge, the fetch pipeline and the
 advance pipeline. The fetch gate drives the stage 2 to 4 registers only,
-and the advance gate the stage 5 to 13 sideband registers. Cache valid
+and the advance gate the stage 5 to 15 sideband registers. Cache valid
 bits, the miss table, the response register and the request queue run on
 the ungated clock, so that invalidate acts while the tile is idle. The
 queues, slot states and control unit also run on the ungated clock.

@@ -1,5 +1,5 @@
 // ============================================================================
-// trv_adv.sv : pass outcome and pointer write, stages 5 to 13
+// trv_adv.sv : pass outcome and pointer write, stages 5 to 15
 // ============================================================================
 
 module trv_adv #(
@@ -32,11 +32,11 @@ module trv_adv #(
   output logic                done_push,
   output logic [31:0]         done_tag,
 
-  output logic                s13_valid,
-  output logic [SlotBits-1:0] s13_slot,
-  output logic                s13_wait,
-  output logic                s13_retire,
-  output logic                s13_new,
+  output logic                s15_valid,
+  output logic [SlotBits-1:0] s15_slot,
+  output logic                s15_wait,
+  output logic                s15_retire,
+  output logic                s15_new,
   output logic [63:0]         ptr_wdata,
 
   output logic                count_visit,
@@ -61,8 +61,8 @@ module trv_adv #(
     logic [31:0]         tag;
   } sideband_t;
 
-  // stages 5 to 12
-  localparam int Delay = 8;
+  // stages 5 to 14
+  localparam int Delay = 10;
 
   // ==========================================================================
   // Sideband delay line
@@ -105,7 +105,7 @@ module trv_adv #(
   end
 
   // ==========================================================================
-  // Stage 12, pass outcome
+  // Stage 14, pass outcome
   // ==========================================================================
 
   sideband_t   pass;
@@ -160,26 +160,26 @@ module trv_adv #(
   assign count_retire = done_push;
 
   // ==========================================================================
-  // Stage 13, pointer write and slot update
+  // Stage 15, pointer write and slot update
   // ==========================================================================
 
   logic [56:0] word_q;
 
   always_ff @(posedge adv_clk) begin
     if (rst) begin
-      s13_valid <= 1'b0;
+      s15_valid <= 1'b0;
     end else begin
-      s13_valid <= pass_valid;
+      s15_valid <= pass_valid;
     end
   end
 
   // A new ray keeps its flag through replays until a pass visits the root.
   // Its replayed pass writes node 0, which would otherwise read as row 1.
   always_ff @(posedge adv_clk) begin
-    s13_slot   <= pass.slot;
-    s13_wait   <= leaf_push;
-    s13_retire <= done_push;
-    s13_new    <= pass.is_new && !visit;
+    s15_slot   <= pass.slot;
+    s15_wait   <= leaf_push;
+    s15_retire <= done_push;
+    s15_new    <= pass.is_new && !visit;
     word_q     <= {pass.hitseen, pass.tmax, written_node};
   end
 

@@ -30,11 +30,11 @@ module trv_sched #(
   input  logic                fill_pending,
   input  logic                fill_busy,
 
-  input  logic                s13_valid,
-  input  logic [SlotBits-1:0] s13_slot,
-  input  logic                s13_wait,
-  input  logic                s13_retire,
-  input  logic                s13_new,
+  input  logic                s15_valid,
+  input  logic [SlotBits-1:0] s15_slot,
+  input  logic                s15_wait,
+  input  logic                s15_retire,
+  input  logic                s15_new,
 
   output logic                issue_valid,
   output logic                issue_bubble,
@@ -80,13 +80,13 @@ module trv_sched #(
     for (int s = 0; s < NumSlots; s++) begin
       load_sel[s]    = ray_load      && (ray_head_slot == SlotBits'(s));
       reissue_sel[s] = issue_reissue && (hit_head_slot == SlotBits'(s));
-      outcome_sel[s] = s13_valid     && (s13_slot      == SlotBits'(s));
+      outcome_sel[s] = s15_valid     && (s15_slot      == SlotBits'(s));
       done_sel[s]    = done_pop      && (done_slot     == SlotBits'(s));
       accept_sel[s]  = hit_accept    && (hit_slot      == SlotBits'(s));
     end
   end
 
-  // A done word can leave in the cycle of its own stage 13, and then the slot empties.
+  // A done word can leave in the cycle of its own stage 15, and then the slot empties.
   always_ff @(posedge clk) begin
     if (rst) begin
       occupied_q <= '0;
@@ -96,10 +96,10 @@ module trv_sched #(
       new_q      <= '0;
     end else begin
       occupied_q <= (occupied_q | load_sel) & ~done_sel;
-      ready_q    <= (ready_q & ~issue_sel) | load_sel | (outcome_sel & {NumSlots{!s13_wait && !s13_retire}});
-      wait_q     <= (wait_q & ~reissue_sel) | (outcome_sel & {NumSlots{s13_wait}});
+      ready_q    <= (ready_q & ~issue_sel) | load_sel | (outcome_sel & {NumSlots{!s15_wait && !s15_retire}});
+      wait_q     <= (wait_q & ~reissue_sel) | (outcome_sel & {NumSlots{s15_wait}});
       queued_q   <= (queued_q & ~reissue_sel) | accept_sel;
-      new_q      <= (new_q & ~outcome_sel) | (outcome_sel & {NumSlots{s13_new}}) | load_sel;
+      new_q      <= (new_q & ~outcome_sel) | (outcome_sel & {NumSlots{s15_new}}) | load_sel;
     end
   end
 
@@ -429,6 +429,6 @@ module trv_sched #(
   a_issue_ready: assert property (@(posedge clk) disable iff (checks_off) !issue_ready || ready_q[rr_slot]);
   a_busy: assert property (@(posedge clk) disable iff (checks_off) slots_busy_q == (resident_q != 9'd0));
   a_outcome: assert property (@(posedge clk) disable iff (checks_off)
-    !s13_valid || (occupied_q[s13_slot] && !ready_q[s13_slot] && !wait_q[s13_slot]));
+    !s15_valid || (occupied_q[s15_slot] && !ready_q[s15_slot] && !wait_q[s15_slot]));
 
 endmodule

@@ -270,11 +270,11 @@ module trv_tile #(
 
   logic                fill_pending;
   logic                fill_busy;
-  logic                s13_valid;
-  logic [SlotBits-1:0] s13_slot;
-  logic                s13_wait;
-  logic                s13_retire;
-  logic                s13_new;
+  logic                s15_valid;
+  logic [SlotBits-1:0] s15_slot;
+  logic                s15_wait;
+  logic                s15_retire;
+  logic                s15_new;
 
   trv_sched #(
     .NumSlots (NumSlots)
@@ -298,11 +298,11 @@ module trv_tile #(
     .done_slot       (done_slot),
     .fill_pending    (fill_pending),
     .fill_busy       (fill_busy),
-    .s13_valid       (s13_valid),
-    .s13_slot        (s13_slot),
-    .s13_wait        (s13_wait),
-    .s13_retire      (s13_retire),
-    .s13_new         (s13_new),
+    .s15_valid       (s15_valid),
+    .s15_slot        (s15_slot),
+    .s15_wait        (s15_wait),
+    .s15_retire      (s15_retire),
+    .s15_new         (s15_new),
     .issue_valid     (issue_valid),
     .issue_bubble    (issue_bubble),
     .issue_reissue   (issue_reissue),
@@ -344,8 +344,8 @@ module trv_tile #(
     .ren   (issue_valid),
     .raddr (issue_slot),
     .rdata (ptr_rdata),
-    .wen   (s13_valid),
-    .waddr (s13_slot),
+    .wen   (s15_valid),
+    .waddr (s15_slot),
     .wdata (ptr_wdata)
   );
 
@@ -472,7 +472,7 @@ module trv_tile #(
   );
 
   // ==========================================================================
-  // Box test, stages 4 to 12
+  // Box test, stages 4 to 14
   // ==========================================================================
 
   logic        box_hit;
@@ -491,7 +491,7 @@ module trv_tile #(
   );
 
   // ==========================================================================
-  // Advance, stages 12 and 13
+  // Advance, stages 14 and 15
   // ==========================================================================
 
   trv_adv #(
@@ -520,11 +520,11 @@ module trv_tile #(
     .leaf_word    (leaf_word),
     .done_push    (done_push),
     .done_tag     (done_tag),
-    .s13_valid    (s13_valid),
-    .s13_slot     (s13_slot),
-    .s13_wait     (s13_wait),
-    .s13_retire   (s13_retire),
-    .s13_new      (s13_new),
+    .s15_valid    (s15_valid),
+    .s15_slot     (s15_slot),
+    .s15_wait     (s15_wait),
+    .s15_retire   (s15_retire),
+    .s15_new      (s15_new),
     .ptr_wdata    (ptr_wdata),
     .count_visit  (count_visit),
     .count_leaf   (count_leaf),
@@ -542,20 +542,20 @@ module trv_tile #(
   // Step latency check
   // ==========================================================================
 
-  logic [12:1]               step_valid_q;
-  logic [12:1][SlotBits-1:0] step_slot_q;
+  logic [14:1]               step_valid_q;
+  logic [14:1][SlotBits-1:0] step_slot_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       step_valid_q <= '0;
     end else begin
-      step_valid_q <= {step_valid_q[11:1], issue_valid};
+      step_valid_q <= {step_valid_q[13:1], issue_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     step_slot_q[1] <= issue_slot;
-    for (int i = 2; i <= 12; i++) begin
+    for (int i = 2; i <= 14; i++) begin
       step_slot_q[i] <= step_slot_q[i-1];
     end
   end
@@ -575,8 +575,8 @@ module trv_tile #(
 
   assign checks_off = rst || (reset_cycles_q != 3'd4);
 
-  // every pass issued at stage 1 writes its pointer word at stage 13
-  a_step_write: assert property (@(posedge clk) disable iff (checks_off) s13_valid == step_valid_q[12]);
-  a_step_slot: assert property (@(posedge clk) disable iff (checks_off) !s13_valid || (s13_slot == step_slot_q[12]));
+  // every pass issued at stage 1 writes its pointer word at stage 15
+  a_step_write: assert property (@(posedge clk) disable iff (checks_off) s15_valid == step_valid_q[14]);
+  a_step_slot: assert property (@(posedge clk) disable iff (checks_off) !s15_valid || (s15_slot == step_slot_q[14]));
 
 endmodule

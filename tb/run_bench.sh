@@ -6,7 +6,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/tb
+build=${BENCH_BUILD:-$root/build/tb}
 runs=(directed random stalls thrash hits reuse rebase mainreset fabricreset idle regs workload)
 if [ $# -gt 0 ]; then
   runs=("$@")

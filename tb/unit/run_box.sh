@@ -8,10 +8,11 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-# vector folders, SLAB_DIR and BOX_DIR override them
+# vector and build folders, SLAB_DIR, BOX_DIR and BUILD_DIR override them
 slab_dir=${SLAB_DIR:-tests/cases/slab}
 box_dir=${BOX_DIR:-tests/cases/box}
-object_dir=build/box/obj
+build_dir=${BUILD_DIR:-build/box}
+object_dir=$build_dir/obj
 
 for file in "$slab_dir/vectors.hex" "$slab_dir/count.hex" "$box_dir/vectors.hex" "$box_dir/count.hex"; do
   if [[ ! -s $file ]]; then
@@ -31,7 +32,7 @@ verilator --binary -j 2 --top-module trv_box_tb -Mdir "$object_dir" -o trv_box_t
 }
 
 # run
-log=build/box/run.log
+log=$build_dir/run.log
 "$object_dir/trv_box_tb" "+slab_dir=$slab_dir" "+box_dir=$box_dir" | tee "$log"
 
 # A crash or an early stop prints no verdict and fails here.

@@ -5,8 +5,8 @@
 module trv_box_tb;
 
   localparam int MaxVectors  = 65536;
-  localparam int BoxLatency  = 8;
-  localparam int SlabLatency = 6;
+  localparam int BoxLatency  = 10;
+  localparam int SlabLatency = 8;
   localparam int ReportLimit = 10;
 
   // ==========================================================================
