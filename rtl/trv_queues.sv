@@ -147,9 +147,14 @@ module trv_queues #(
   // Leaf queue
   // ==========================================================================
 
-  logic       leaf_head_valid;
-  logic       leaf_full;
-  logic [4:0] leaf_credits_q;
+  logic        leaf_head_valid;
+  logic [63:0] leaf_head_data;
+  logic        leaf_full;
+  logic [4:0]  leaf_credits_q;
+  logic        leaf_out_valid_q;
+  logic [63:0] leaf_out_q;
+  logic        leaf_take;
+  logic        leaf_load;
 
   trv_fifo #(
     .Width    (64),
@@ -160,13 +165,35 @@ module trv_queues #(
     .rst        (rst),
     .push       (leaf_push),
     .push_data  (leaf_word),
-    .pop        (leaf_valid && leaf_ready),
+    .pop        (leaf_load),
     .head_valid (leaf_head_valid),
-    .head_data  (leaf_data),
+    .head_data  (leaf_head_data),
     .full       (leaf_full)
   );
 
-  assign leaf_valid = leaf_head_valid && !rst;
+  // Port register. The read mux alone took the whole 440 ps output budget, so
+  // the port is driven from a flop; the queue then holds 17 words for 16 credits.
+  assign leaf_take = leaf_out_valid_q && leaf_ready;
+  assign leaf_load = leaf_head_valid && (!leaf_out_valid_q || leaf_take);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      leaf_out_valid_q <= 1'b0;
+    end else if (leaf_load) begin
+      leaf_out_valid_q <= 1'b1;
+    end else if (leaf_take) begin
+      leaf_out_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (leaf_load) begin
+      leaf_out_q <= leaf_head_data;
+    end
+  end
+
+  assign leaf_valid = leaf_out_valid_q && !rst;
+  assign leaf_data  = leaf_out_q;
 
   // A leaf credit comes back when the hit return for that leaf is reissued.
   always_ff @(posedge clk) begin
