@@ -375,7 +375,9 @@ free. The lowest free entry is then written as current and the address is
 queued for ``node_req``. The sent flag is set when the request leaves on
 ``node_req``. With the table full, the pass replays and no request is
 sent. Every tag miss can request a fill, including a pass that takes Table 9
-row 1 and retires its ray.
+row 1 and retires its ray. A node is requested at most once while its line
+holds it, so a node that has been filled is not requested again until an
+invalidate, a base write or a reset.
 
 Invalidate and an accepted write to the base register, even of an
 unchanged value, clear every current flag and every cache valid bit in one

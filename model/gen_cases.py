@@ -338,6 +338,361 @@ def tree_case(seed, objects, triangles, radius, size, leaf_size, node_range):
 
 
 # ============================================================================
+# Edge case
+# ============================================================================
+
+# Each pair of rays in the edge case is decided by one exact lane result. The
+# first ray's interval ends on that value and hits the box, the second ends one
+# 24-bit step beyond it and misses, so a lane result that is off in its last
+# bit changes a leaf. Every box has one reference slab (-inf, +0], which gives
+# an entry test its exact exit: an origin of -t with invdir 1 leaves at t.
+
+EDGE_KINDS = [
+    ("positive", "positive", "reference"),
+    ("reference", "negative", "positive"),
+    ("negative", "reference", "negative"),
+    ("straddle", "straddle", "reference"),
+    ("positive", "reference", "straddle"),
+    ("huge", "neghuge", "reference"),
+    ("reference", "huge", "neghuge"),
+    ("neghuge", "reference", "huge"),
+]
+
+FP32_ONE = 0x3F800000
+
+
+def binade(value):
+    magnitude = abs(Fraction(value))
+    exponent = magnitude.numerator.bit_length() - magnitude.denominator.bit_length()
+    if Fraction(2) ** exponent > magnitude:
+        exponent -= 1
+    return exponent
+
+
+def exact_word(value):
+    """FP32 word that holds a value exactly, None when there is none."""
+    if value == 0:
+        return model.FP32_POS_ZERO
+    exponent = binade(value)
+    significand = abs(value) / Fraction(2) ** (exponent - 23)
+    if significand.denominator != 1 or not 1 <= exponent + 127 <= 254:
+        return None
+    return int(value < 0) << 31 | (exponent + 127) << 23 | (int(significand) & 0x7FFFFF)
+
+
+def f24_next(bits):
+    if model.f24_is_zero(bits):
+        return 0x008000
+    if model.f24_sign(bits):
+        return model.F24_POS_ZERO if bits == 0x808000 else bits - 1
+    return bits + 1
+
+
+def f24_prev(bits):
+    if model.f24_is_zero(bits):
+        return 0x808000
+    if model.f24_sign(bits):
+        return bits + 1
+    return model.F24_POS_ZERO if bits == 0x008000 else bits - 1
+
+
+def edge_slab(rng, kind):
+    if kind == "reference":
+        return model.FP32_NEG_INF, model.FP32_POS_ZERO
+    huge = (2.0 ** 127, 2.0 ** 127 * 1.99)
+    while True:
+        if kind == "positive":
+            pair = (rng.uniform(0.5, 40.0), rng.uniform(0.5, 40.0))
+        elif kind == "negative":
+            pair = (-rng.uniform(0.5, 40.0), -rng.uniform(0.5, 40.0))
+        elif kind == "straddle":
+            pair = (-rng.uniform(0.5, 40.0), rng.uniform(0.5, 40.0))
+        elif kind == "huge":
+            pair = (rng.uniform(*huge), rng.uniform(*huge))
+        else:
+            pair = (-rng.uniform(*huge), -rng.uniform(*huge))
+        low, high = sorted((f32(value) for value in pair), key=model.fp32_order)
+        if low != high:
+            return low, high
+
+
+class EdgeBox:
+    def __init__(self, rng, kinds):
+        self.kinds = kinds
+        self.bounds = tuple(word for kind in kinds for word in edge_slab(rng, kind))
+        self.reference = kinds.index("reference")
+
+    def tested(self, lane):
+        return lane // 2 != self.reference
+
+    def inside(self, axis):
+        """Origin strictly inside a slab, where an infinite invdir never limits the ray."""
+        low, high = self.bounds[2 * axis], self.bounds[2 * axis + 1]
+        if low == model.FP32_NEG_INF:
+            return f32(f32_float(high) - 1.0)
+        return f32((f32_float(low) + f32_float(high)) / 2)
+
+
+def edge_pair(box, origins, invdirs, entry):
+    """Hit and miss rays around the deciding lane result, or None."""
+    origins, invdirs = list(origins), list(invdirs)
+    if entry:
+        invdirs[box.reference] = FP32_ONE
+    lanes = model.box_lanes(box.bounds, Ray(tuple(origins), tuple(invdirs), 0, 0))
+    entries, exits = [], []
+    for lane, value in enumerate(lanes):
+        if entry and lane // 2 == box.reference:
+            continue
+        is_entry = model.is_entry_lane(lane & 1, invdirs[lane // 2])
+        (entries if is_entry else exits).append(value)
+
+    cases = []
+    if entry:
+        value = max(entries, key=model.f24_order)
+        if value == model.F24_NEG_INF:
+            limits = [(model.F24_NEG_MAX, True)]
+        elif value == model.F24_POS_INF:
+            limits = [(model.F24_POS_INF, True), (model.F24_POS_MAX, False)]
+        else:
+            limits = [(value, True), (f24_prev(value), False)]
+        for limit, hit in limits:
+            origins[box.reference] = from_f24(limit) ^ 0x80000000
+            cases.append((Ray(tuple(origins), tuple(invdirs), model.FP32_NEG_INF, 0), hit))
+    else:
+        value = min(exits, key=model.f24_order)
+        if value == model.F24_POS_INF:
+            limits = [(model.F24_POS_MAX, True)]
+        else:
+            limits = [(value, True), (f24_next(value), False)]
+        for limit, hit in limits:
+            cases.append((Ray(tuple(origins), tuple(invdirs), from_f24(limit), 0), hit))
+
+    for ray, hit in cases:
+        if model.box_test(box.bounds, ray, model.FP32_POS_INF)[0] != hit:
+            return None
+    return [ray for ray, hit in cases]
+
+
+def lane_pair(rng, box, lane, origin, invdir):
+    """A pair decided by one lane, the other axes never limiting the ray."""
+    axis = lane // 2
+    entry = model.is_entry_lane(lane & 1, invdir)
+    origins = [box.inside(other) for other in range(3)]
+    invdirs = [rng.choice([model.FP32_POS_INF, model.FP32_NEG_INF]) for _ in range(3)]
+    origins[axis], invdirs[axis] = origin, invdir
+    return edge_pair(box, origins, invdirs, entry)
+
+
+def lane_invdir(rng, lane, entry):
+    sign = (lane & 1) if entry else 1 - (lane & 1)
+    if rng.random() < 0.5:
+        return sign << 31 | (127 + rng.randint(-3, 3)) << 23
+    return sign << 31 | f32(rng.uniform(0.05, 20.0))
+
+
+def lost_bit_origins(rng, bound, position):
+    """An origin whose bits below the kept window are one set bit, with the
+    kept difference on the 24-bit grid, and the same origin without that bit."""
+    value = model.fp32_value(bound)
+    step = Fraction(2) ** (binade(value) - 15)
+
+    # The kept part of a far smaller origin is what the bound holds below the
+    # grid. A nearer origin takes random bits and is moved onto the grid.
+    candidates = [value % step, value % step - step]
+    shift = rng.randint(position + 2, max(position + 2, 14))
+    exponent = model.fp32_exponent(bound) - shift
+    if exponent >= 1:
+        significand = 1 << 23 | rng.getrandbits(max(23 - shift, 0)) << shift
+        kept = rng.choice([1, -1]) * Fraction(significand) * Fraction(2) ** (exponent - 150)
+        if value != kept:
+            step = Fraction(2) ** (binade(value - kept) - 15)
+            candidates.append(kept + (value - kept) % step - (step if rng.random() < 0.5 else 0))
+
+    found = []
+    for kept in candidates:
+        kept_word = exact_word(kept) if kept != 0 else None
+        if kept_word is None:
+            continue
+        shift = model.fp32_exponent(bound) - model.fp32_exponent(kept_word)
+        if not position + 2 <= shift <= 24:
+            continue
+        unit = Fraction(2) ** (model.fp32_exponent(kept_word) - 150 + position)
+        word = exact_word(kept + (unit if kept > 0 else -unit))
+        if word is not None:
+            found.append((word, kept_word))
+    return rng.choice(found) if found else None
+
+
+def cancel_origins(rng, bound, zeros, position):
+    """An origin close to the bound, whose difference has its leading one
+    zeros places below the top of the sum and one set bit below the result."""
+    unit = Fraction(2) ** (model.fp32_exponent(bound) - 151)
+    top = 25 - zeros
+    difference = Fraction(1 << top | rng.getrandbits(15) << (top - 15)) * unit
+    low = Fraction(1 << position) * unit
+    if model.fp32_sign(bound) != (rng.random() < 0.5):
+        difference, low = -difference, -low
+    word = exact_word(model.fp32_value(bound) - difference - low)
+    kept = exact_word(model.fp32_value(bound) - difference)
+    if word is None or kept is None:
+        return None
+    return word, kept
+
+
+def overflow_origin(rng, bound):
+    """An origin of the other sign, far enough that the difference leaves the format or nearly."""
+    sign = -1 if model.fp32_sign(bound) else 1
+    if rng.random() < 0.5:
+        magnitude = Fraction(rng.uniform(2.0 ** 127, 2.0 ** 128 * 0.99))
+    else:
+        magnitude = Fraction(2) ** 128 - abs(model.fp32_value(bound)) + rng.randint(-4, 4) * Fraction(2) ** 103
+    return f32(float(-sign * magnitude))
+
+
+def edge_case():
+    rng = random.Random(1005)
+    boxes = [EdgeBox(rng, kinds) for kinds in EDGE_KINDS]
+    normal = [box for box in boxes if "huge" not in box.kinds and "neghuge" not in box.kinds]
+    pairs = []
+    tally = {}
+
+    def add(category, lane, rays):
+        if rays is None:
+            return False
+        pairs.append(rays)
+        tally[(category, lane)] = tally.get((category, lane), 0) + 1
+        return True
+
+    def pick(lane, pool):
+        return rng.choice([box for box in pool if box.tested(lane)])
+
+    def changes(box, lane, found, invdir):
+        return model.slab(box.bounds[lane], found[0], invdir, lane & 1) != \
+            model.slab(box.bounds[lane], found[1], invdir, lane & 1)
+
+    # rays through the box in random directions
+    for box in normal:
+        for number in range(16):
+            entry = number % 2 == 1
+            point = [rng.uniform(-30.0, -1.0) if axis == box.reference else
+                     rng.uniform(f32_float(box.bounds[2 * axis]), f32_float(box.bounds[2 * axis + 1]))
+                     for axis in range(3)]
+            heading = [rng.gauss(0.0, 1.0) for _ in range(3)]
+            distance = rng.uniform(2.0, 60.0)
+            origins = [f32(point[axis] - distance * heading[axis]) for axis in range(3)]
+            add("random", None, edge_pair(box, origins, [inverse(c) for c in heading], entry))
+
+    # one set bit lost below the aligned window, the kept difference on the grid
+    for lane in range(6):
+        for position in range(23):
+            for entry in (False, False, True, True):
+                for _ in range(20):
+                    box = pick(lane, normal)
+                    found = lost_bit_origins(rng, box.bounds[lane], position)
+                    invdir = lane_invdir(rng, lane, entry)
+                    if found and changes(box, lane, found, invdir) and \
+                            add("lost", lane, lane_pair(rng, box, lane, found[0], invdir)):
+                        break
+
+    # exact differences on the grid, where any low bound bit moves the result
+    for lane in range(6):
+        for number in range(8):
+            for _ in range(20):
+                box = pick(lane, normal)
+                found = lost_bit_origins(rng, box.bounds[lane], rng.randint(0, 12))
+                invdir = lane_invdir(rng, lane, number % 2 == 1)
+                if found and add("grid", lane, lane_pair(rng, box, lane, found[1], invdir)):
+                    break
+
+    # cancellation, one set bit below the result
+    for lane in range(6):
+        for zeros in range(2, 10):
+            for position in range(10 - zeros):
+                for entry in (False, True):
+                    for _ in range(40):
+                        box = pick(lane, normal)
+                        found = cancel_origins(rng, box.bounds[lane], zeros, position)
+                        invdir = lane_invdir(rng, lane, entry)
+                        if found and changes(box, lane, found, invdir) and \
+                                add("cancel", lane, lane_pair(rng, box, lane, found[0], invdir)):
+                            break
+
+    # differences that overflow, or nearly
+    for lane in range(6):
+        huge = [box for box in boxes if box not in normal and box.tested(lane)]
+        for number in range(16):
+            box = huge[number // 8]
+            magnitude = rng.choice([0x3F800000, 0x3F000000, 0x40000000, 0x3F400000, f32(rng.uniform(0.01, 4.0))])
+            invdir = magnitude | lane_invdir(rng, lane, number % 2 == 1) & 0x80000000
+            add("overflow", lane, lane_pair(rng, box, lane, overflow_origin(rng, box.bounds[lane]), invdir))
+
+    # zero products: zero or flushed invdir, and rays in the plane of a bound
+    for lane in range(6):
+        for number in range(8):
+            box = pick(lane, normal)
+            entry = number % 2 == 1
+            sign = lane_invdir(rng, lane, entry) & 0x80000000
+            if number < 6:
+                invdir = sign | rng.choice([0, 1, 0x7FFFFF, rng.getrandbits(23)])
+                offset = rng.choice([-1, 1]) * rng.uniform(2.0, 3000.0)
+                origin = f32(f32_float(box.bounds[lane]) + offset)
+            else:
+                invdir = lane_invdir(rng, lane, entry)
+                origin = box.bounds[lane]
+            add("zero", lane, lane_pair(rng, box, lane, origin, invdir))
+
+    # products that are exact, just inexact, next to the flush or next to the overflow
+    for lane in range(6):
+        for number in range(16):
+            box = pick(lane, normal)
+            entry = number % 2 == 1
+            sign = lane_invdir(rng, lane, entry) & 0x80000000
+            found = lost_bit_origins(rng, box.bounds[lane], rng.randint(0, 12))
+            if found is None:
+                continue
+            difference = model.slab_difference(box.bounds[lane], found[1], lane & 1)
+            if model.f24_is_zero(difference):
+                continue
+            magnitude = abs(model.f24_value(difference))
+            kind = number // 4
+            if kind == 0:
+                invdir = (127 + rng.randint(-4, 4)) << 23 | rng.getrandbits(4) << 19
+            elif kind == 1:
+                invdir = (127 + rng.randint(-4, 4)) << 23 | rng.getrandbits(4) << 19
+                invdir = ulp_step(invdir, rng.choice([-2, -1, 1, 2]))
+            elif kind == 2:
+                invdir = ulp_step(f32(float(Fraction(2) ** -126 / magnitude)), rng.randint(-3, 3))
+            else:
+                largest = Fraction(2) ** 128 - Fraction(2) ** 112
+                invdir = ulp_step(f32(float(largest / magnitude)), rng.randint(-3, 3))
+            add("product", lane, lane_pair(rng, box, lane, found[1], sign | invdir))
+
+    # root, then every box as a leaf in one chain
+    nodes = [Node((model.FP32_NEG_INF, model.FP32_POS_INF) * 3, 0, 0, 0, 0)]
+    for index, box in enumerate(boxes):
+        skip = index + 2 if index + 1 < len(boxes) else 0
+        nodes.append(Node(box.bounds, skip, 1, 1, index))
+    answers = [Answer(model.FP32_QNAN if index % 2 else model.FP32_POS_INF, index % 2, 0)
+               for index in range(len(boxes))]
+
+    rng.shuffle(pairs)
+    rays = [ray._replace(tag=tag) for tag, ray in enumerate(ray for pair in pairs for ray in pair)]
+    return nodes, rays, answers, tally
+
+
+def check_edge(tally):
+    """Fail unless every lane has pairs of each kind."""
+    needs = {"lost": 12, "grid": 4, "cancel": 12, "overflow": 4, "zero": 4, "product": 6}
+    short = ["%s lane %d: %d" % (category, lane, tally.get((category, lane), 0))
+             for category, least in needs.items() for lane in range(6)
+             if tally.get((category, lane), 0) < least]
+    if tally.get(("random", None), 0) < 40:
+        short.append("random: %d" % tally.get(("random", None), 0))
+    if short:
+        sys.exit("edge case is short of pairs: %s" % ", ".join(short))
+
+
+# ============================================================================
 # Unit vectors
 # ============================================================================
 
@@ -565,6 +920,10 @@ def main():
     rays = make_rays(rng, 2000, 120.0, 20.0, tmin_mix=False)
     answers = make_answers(rng, prims, 80.0, 150.0, 0.6, 0.0)
     write_case(out, "workload", nodes, rays, answers, 0x000100)
+
+    nodes, rays, answers, tally = edge_case()
+    check_edge(tally)
+    write_case(out, "edge", nodes, rays, answers, 0x00E000)
 
     write_vectors(out, "slab", slab_vectors())
     write_vectors(out, "box", box_vectors())

@@ -493,6 +493,11 @@ module trv_tile_tb;
   int           rsp_count       = 0;
   logic [23:0]  rsp_last_addr   = '0;
 
+  // A pass that reads a line just before its fill still finds the miss entry at
+  // stage 3, so a tree that fits the cache without conflicts asks for each node once.
+  logic         refetch_check   = 1'b0;
+  logic         requested [logic [23:0]];
+
   function automatic int pending_current();
     int count = 0;
     for (int i = 0; i < MaxPending; i++)
@@ -540,6 +545,13 @@ module trv_tile_tb;
     region_on[which]   = 1'b1;
     region_bank[which] = bank;
     region_base[which] = base;
+  endtask
+
+  task automatic arm_refetch_check();
+    requested.delete();
+    refetch_check = 1'b1;
+    for (int which = 0; which < 2; which++)
+      if (region_on[which] && case_nodes[region_bank[which]] > 256) refetch_check = 1'b0;
   endtask
 
   // an unrequested response, answered by the L1 as if it were a late one
@@ -643,6 +655,7 @@ module trv_tile_tb;
       end
     outstanding_leaves = 0;
     enable_known       = 0;
+    refetch_check      = 1'b0;
     first_req_armed    = 1'b0;
     zero_shadows();
   endtask
@@ -776,6 +789,10 @@ module trv_tile_tb;
     if (slot < 0) begin
       fail("L1 model: too many responses pending");
       return;
+    end
+    if (refetch_check) begin
+      if (requested.exists(addr)) fail($sformatf("second fill request for %06h, filled and not invalidated since", addr));
+      requested[addr] = 1'b1;
     end
     if (first_req_armed && addr != first_req_addr)
       fail($sformatf("first fill request after the cache was cleared is %06h, expected the root at %06h",
@@ -1099,6 +1116,7 @@ module trv_tile_tb;
                           input logic [2:0] size, input logic [1:0] trans, input logic sel,
                           input logic pipe, input int hold, output int index);
     if (cmd_count >= MaxCommands) fail("AHB command list is full");
+    if (write && (addr == RegBase || (addr == RegCmd && wdata[0]))) refetch_check = 1'b0;
     index = cmd_count;
     cmd_addr[index]   = addr;
     cmd_write[index]  = write;
@@ -1393,6 +1411,7 @@ module trv_tile_tb;
           if (value != 32'(step_arg[0])) fail($sformatf("BASE reads %08h after a write of %08h", value, step_arg[0]));
           serve_write(RegCmd, 32'h3);
           zero_shadows();
+          arm_refetch_check();
           enable_known = 2;
           serve_write(RegCtrl, 32'h1);
           enable_known = 1;
@@ -1493,6 +1512,7 @@ module trv_tile_tb;
 
   task automatic test_directed();
     load_case(0, "directed");
+    load_case(1, "edge");
     power_on();
     check_reset_values();
     defaults();
@@ -1531,6 +1551,17 @@ module trv_tile_tb;
     schedule_case(0, 0, case_rays[0], 4);
     wait_quiet(100000);
     check_counters(1'b1, 1'b0);
+
+    // pairs of rays decided by the last bit of one lane
+    set_enable(1'b0);
+    defaults();
+    region_on[0] = 1'b0;
+    region_set(1, 1, case_base[1]);
+    tile_setup(case_base[1]);
+    schedule_case(1, 0, case_rays[1], 0);
+    wait_quiet(200000);
+    if (shadow_visits != case_visits[1]) fail("directed: edge visits differ from meta.hex");
+    check_counters(1'b1, 1'b1);
     finish_pass();
   endtask
 
