@@ -60,41 +60,48 @@ module trv_queues #(
   // Ray skid buffer
   // ==========================================================================
 
+  // Two entries used in turn. A load moves only the read pointer, because the
+  // load decision comes late from the scheduler and a shift would fan it out
+  // to all 512 data flops.
   logic [1:0]   skid_valid_q;
   logic [255:0] skid_data_q [2];
+  logic         skid_read_q;
+  logic         skid_write_q;
   logic         ray_push;
-  logic [1:0]   skid_kept;
-  logic [1:0]   skid_write;
 
-  assign ray_in_ready = !skid_valid_q[1] && enable && !rst;
+  assign ray_in_ready = !(skid_valid_q[0] && skid_valid_q[1]) && enable && !rst;
   assign ray_push     = ray_in_valid && ray_in_ready;
-
-  assign skid_kept  = ray_load ? {1'b0, skid_valid_q[1]} : skid_valid_q;
-  assign skid_write = {ray_push && skid_kept[0], ray_push && !skid_kept[0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid_q <= '0;
+      skid_read_q  <= 1'b0;
+      skid_write_q <= 1'b0;
     end else begin
-      skid_valid_q <= skid_kept | skid_write;
+      for (int i = 0; i < 2; i++) begin
+        if (ray_push && (skid_write_q == 1'(i))) begin
+          skid_valid_q[i] <= 1'b1;
+        end else if (ray_load && (skid_read_q == 1'(i))) begin
+          skid_valid_q[i] <= 1'b0;
+        end
+      end
+      skid_read_q  <= skid_read_q ^ ray_load;
+      skid_write_q <= skid_write_q ^ ray_push;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (skid_write[0]) begin
-      skid_data_q[0] <= ray_in_data;
-    end else if (ray_load) begin
-      skid_data_q[0] <= skid_data_q[1];
-    end
-    if (skid_write[1]) begin
-      skid_data_q[1] <= ray_in_data;
+    for (int i = 0; i < 2; i++) begin
+      if (ray_push && (skid_write_q == 1'(i))) begin
+        skid_data_q[i] <= ray_in_data;
+      end
     end
   end
 
-  assign ray_head_valid = skid_valid_q[0];
-  assign ray_head_data  = skid_data_q[0];
-  assign ray_next_valid = skid_valid_q[1];
-  assign ray_next_slot  = skid_data_q[1][224 +: SlotBits];
+  assign ray_head_valid = skid_valid_q[skid_read_q];
+  assign ray_head_data  = skid_data_q[skid_read_q];
+  assign ray_next_valid = skid_valid_q[!skid_read_q];
+  assign ray_next_slot  = skid_data_q[!skid_read_q][224 +: SlotBits];
 
   // ==========================================================================
   // Hit returns
