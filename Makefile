@@ -28,7 +28,7 @@ SETTINGS := flow/settings.tcl
 LOAD     := flow/load.tcl $(SETTINGS)
 SDC      := constraints/trv_tile_flow.sdc constraints/trv_tile_func.sdc
 
-.PHONY: synth floorplan gpl place check-floorplan check-floorplan-fault cases model bench clean-flow FORCE
+.PHONY: synth floorplan gpl place check-floorplan check-floorplan-fault cases model bench ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/1_synth.v
@@ -142,3 +142,19 @@ bench:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Function checks on the RTL, then the flow through global placement, its
+# early sign-off and the floorplan check with its fault input.
+ci:
+	python3 -m unittest discover -s model
+	tb/unit/run_box.sh
+	tb/unit/run_ctrl.sh
+	signoff run signoff/trv_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/function
+	$(MAKE) gpl
+	signoff run signoff/trv_tile.toml --early $(BUILD)/3_1_gpl.odb -j $(THREADS) --out build/ci/early
+	$(MAKE) check-floorplan PLACED_DB=$(BUILD)/3_1_gpl.odb
+	$(MAKE) check-floorplan-fault PLACED_DB=$(BUILD)/3_1_gpl.odb

@@ -18,30 +18,65 @@ global_connect
 # Detailed placement
 # ============================================================================
 
-# Buffers from repair join no group. Those that landed inside a lane band or
-# the merge column are added to its group, since the legalizer keeps other
-# cells out of a region.
+# The legalizer spreads the cells of a region over several um (30% more
+# wirelength with the bands in place, 3% without), so the bands are lifted
+# for legalization and put back after it. Global placement has already kept
+# every lane inside its band.
 set block [ord::get_db_block]
+set bands {}
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    set box [lindex [$region getBoundaries] 0]
+    lappend bands [list [$group getName] [$region getRegionType] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$group getInsts]]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+optimize_mirroring
+
+# Bands back. A member that legalization pushed just past its band edge
+# leaves the group, and a cell that lies in a band joins it, so that later
+# legalization finds every group cell inside its region.
+set dropped 0
+foreach band $bands {
+    lassign $band name type x0 y0 x1 y1 members
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        set box [$inst getBBox]
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+            $group addInst $inst
+        } else {
+            incr dropped
+        }
+    }
+}
 set adopted 0
+set straddling 0
 foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach group [$block getGroups] {
         set area [lindex [[$group getRegion] getBoundaries] 0]
-        if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
+        if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] &&
+            [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
             $group addInst $inst
             incr adopted
             break
         }
+        if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
+            incr straddling
+        }
     }
 }
-puts "added $adopted repair cells to the region groups"
-
-set_placement_padding -global -left $cell_padding -right $cell_padding
-detailed_placement
-optimize_mirroring
+puts "bands: $dropped members left their group, $adopted cells joined one, $straddling straddle an edge"
 check_placement -verbose
 
 # ============================================================================
@@ -69,29 +104,29 @@ report_checks -path_delay max -corner ss -group_path_count 3 -endpoint_path_coun
     -fields {fanout cap slew} -digits 1 >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 
-# Share of lane and merge registers inside their own region
+# Share of lane and merge registers inside their own band, by instance name
 set slice_file [open $reports_dir/3_place_slices.txt w]
 set inside_total 0
 set flops_total 0
-foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL" || ![string match {lane*} [$group getName]] && [$group getName] ne "merge"} continue
-    set box [lindex [$region getBoundaries] 0]
+set prefixes [concat $lane_order [list $merge_prefix]]
+set names {lane0 lane1 lane2 lane3 lane4 lane5 merge}
+foreach prefix $prefixes name $names {
+    set area [lindex [[$block findRegion $name] getBoundaries] 0]
     set inside 0
     set flops 0
-    foreach inst [$group getInsts] {
-        if {![[$inst getMaster] isSequential]} continue
+    foreach inst [$block getInsts] {
+        if {![string match "$prefix.*" [$inst getName]] || ![[$inst getMaster] isSequential]} continue
         incr flops
-        set bbox [$inst getBBox]
-        set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
-        set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x >= [$area xMin] && $x <= [$area xMax] && $y >= [$area yMin] && $y <= [$area yMax]} {
             incr inside
         }
     }
     incr inside_total $inside
     incr flops_total $flops
-    puts $slice_file [format "%-10s %6d of %6d registers inside" [$group getName] $inside $flops]
+    puts $slice_file [format "%-10s %6d of %6d registers inside" $name $inside $flops]
 }
 puts $slice_file [format "%-10s %6d of %6d registers inside (%.1f%%)" total $inside_total $flops_total \
     [expr {$flops_total ? 100.0 * $inside_total / $flops_total : 0.0}]]

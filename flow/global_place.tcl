@@ -17,11 +17,7 @@ global_connect
 # Global placement
 # ============================================================================
 
-# Timing-driven buffering only weights the nets here. Kept buffers join no
-# region group and pile up inside the lane bands, which the legalizer then
-# spreads over several um.
 global_placement -timing_driven -routability_driven \
-    -keep_resize_below_overflow 0 \
     -density $place_density \
     -pad_left $cell_padding -pad_right $cell_padding
 global_connect

@@ -70,6 +70,7 @@ supply_layers = setting("supply_layers").split()
 pin_edges = {edge: design.evalTclString(f"dict get $pin_edges {edge}").split()
              for edge in setting("pin_edges").split()[::2]}
 lane_order = setting("lane_order").split()
+merge_prefix = setting("merge_prefix")
 chain_counts = dict(zip(*[iter(setting("scan_chains").split())] * 2))
 
 
@@ -274,6 +275,44 @@ if len(tops) == len(lane_order) and tops != sorted(tops, reverse=True):
 for name in ("merge", "clock_root"):
     if name not in regions:
         miss(f"region {name} is missing")
+
+
+def inside(inst, box):
+    cell = inst.getBBox()
+    x = (cell.xMin() + cell.xMax()) // 2
+    y = (cell.yMin() + cell.yMax()) // 2
+    return box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax()
+
+
+# Once legalized, the root gates and their enable flops stay in the clock
+# root, and at least 95% of the lane and merge registers, found by instance
+# name, in their own band.
+if legalized:
+    root = regions.get("clock_root")
+    group = placed.findGroup("clock_root")
+    if root is not None and group is not None:
+        box = root.getBoundaries()[0]
+        outside = [inst.getName() for inst in group.getInsts() if not inside(inst, box)]
+        if outside:
+            miss(f"{len(outside)} clock root cells lie outside their region, e.g. {outside[0]}")
+    bands = {f"lane{index}": prefix for index, prefix in enumerate(lane_order)}
+    bands["merge"] = merge_prefix
+    registers = {name: [] for name in bands}
+    for inst in placed.getInsts():
+        if not inst.getMaster().isSequential():
+            continue
+        for name, prefix in bands.items():
+            if inst.getName().startswith(prefix + "."):
+                registers[name].append(inst)
+                break
+    register_count = sum(len(members) for members in registers.values())
+    inside_count = sum(1 for name, members in registers.items() if name in regions
+                       for inst in members if inside(inst, regions[name].getBoundaries()[0]))
+    if register_count:
+        share = inside_count / register_count
+        notes.append(f"{inside_count} of {register_count} band registers inside their band ({100 * share:.1f}%)")
+        if share < 0.95:
+            miss(f"only {100 * share:.1f}% of the band registers lie inside their band")
 
 # ============================================================================
 # Scan

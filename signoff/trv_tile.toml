@@ -24,6 +24,17 @@ name = "shift"
 sdc  = ["constraints/trv_tile_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets in shift mode, from the specification
+# ------------------------------------------------------------------------------
+
+# Every port gets 4 ns of the 10 ns shift period on each side of the block.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ------------------------------------------------------------------------------
 # Macros, with the project's own behavioural models
 # ------------------------------------------------------------------------------
 
