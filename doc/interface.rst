@@ -86,7 +86,7 @@ by a ``BUFx2_ASAP7_75t_L`` cell and every output is loaded with 5 fF.
 Both resets are asynchronous, enter through two-flop synchronizers and have
 no budget. ``scan_en`` is held at 0 in functional mode. The scan
 budgets of Table 1 apply in functional mode. In shift mode both clocks run
-at 10 ns and every scan port has a budget of 4 ns. ``scan_out`` is driven
+at 10 ns and every port has a budget of 4 ns on each side. ``scan_out`` is driven
 low until the chains are inserted.
 
 2.2 Transfers

@@ -518,7 +518,8 @@ merge's tmax.
 8 Credits
 =========
 
-The leaf, hit and done queues hold 16 words each. A pass that sends a leaf
+The leaf, hit and done queues hold 16 words each, and ``leaf_data`` is
+driven from a port register behind the leaf queue. A pass that sends a leaf
 takes a leaf credit at stage 14. The credit returns when the hit return for
 that leaf leaves the hit queue, which is when its reissue is picked. A pass
 that retires a ray takes a done credit at stage 14, which returns when the
@@ -665,7 +666,62 @@ Scan is full. Every flip-flop is replaced by a scan flip-flop and stitched
 into seven chains on ``clk`` and one on ``hclk``. Shift runs both clocks at
 10 ns with ``scan_en`` high.
 
-11 Verification
+12 Floorplan
+============
+
+The core holds the synthesized standard-cell area and the macro area at 54%
+utilization in a 4:3 outline. With 8,850 um2 of cells (run R4) and 6,553 um2
+of macros, the core needs 28,450 um2, which gives a core of 195.5 um by
+145.5 um inside a die of 199.8 um by 149.9 um. The outline is fixed at RTL
+freeze from the measured area.
+
+Data flows from west to east. The macros stand in a west region of 75 um in
+two columns, with their M4 pin edges facing an 8 um channel or the core, as
+Table 15 gives. Node RAM 0 and node RAM 1 sit at the heights of the lanes
+that take their bounds, which gave 8% less wire than one shared channel at
+global placement (run R2).
+
+.. table:: Table 15. Macro placement (core coordinates, um)
+
+   ======================= =================== ====== ====== ====== ======= =======
+   Instance                Macro               Orient x0     y0     x1      y1
+   ======================= =================== ====== ====== ====== ======= =======
+   ``u_ray_ram_0``         fakeram7_64x256     MY     0.00   0.00   33.25   46.80
+   ``u_node_ram_0``        fakeram_256x128     MY     16.52  46.98  33.24   130.98
+   ``u_tag_ram``           fakeram7_256x32     MY     0.00   46.98  8.36    88.98
+   ``u_ptr_rf``            fakeregfile_128x64  MY     0.00   89.10  8.36    122.70
+   ``u_node_ram_1``        fakeram_256x128     MY     41.26  0.00   57.98   84.00
+   ``u_ray_ram_1``         fakeram7_64x256     MY     41.26  84.24  74.51   131.04
+   ======================= =================== ====== ====== ====== ======= =======
+
+The six slab lanes are placement regions 82.5 um wide and 16 um tall from
+x = 82.5 um, stacked from north to south in the order x low, x high, y low,
+y high, z low, z high, so that each axis pair meets the merge column at one
+height. A lane holds about 664 um2 of cells in 1,325 um2, about 50% local
+utilization, which leaves room for repair buffers. The merge column stands
+east of the lanes from x = 165.5 um. Every register of a lane or of the merge
+is assigned to its region. The scheduler, control unit, clock root and root
+gates lie along the south edge next to their pins.
+
+Pins are placed by script on their edges: 566 on the west edge on M6 (ray in
+and the node interface), 149 on the east edge on M4 (leaf, hit and done) and
+107 on the south edge on M5 (clocks, resets, AHB and scan). Signals route on
+M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps with M5 over the
+macros to reach their M4 supply pins, and M8 and M9 straps, with the block's
+supply pins on M9.
+
+13 Clock Structure
+==================
+
+``clk`` enters on the south edge next to the clock-root region, where the
+nine root clock gates of section 10.3 and their enable flip-flops are
+placed. Each gate drives one lane band, the merge column, the fetch
+pipeline or the advance pipeline, so a gated branch serves one region. The
+queues, scheduler and control unit take the ungated root clock. ``hclk``
+serves only the control unit's 74 flip-flops next to the AHB pins. The
+clock tree is not yet built, so latency and skew are not yet given.
+
+14 Verification
 ===============
 
 A Python model defines the box arithmetic of section 7 bit for bit and the
