@@ -670,10 +670,10 @@ into seven chains on ``clk`` and one on ``hclk``. Shift runs both clocks at
 ============
 
 The core holds the synthesized standard-cell area and the macro area at 54%
-utilization in a 4:3 outline. With 8,850 um2 of cells (run R4) and 6,553 um2
-of macros, the core needs 28,450 um2, which gives a core of 195.5 um by
-145.5 um inside a die of 199.8 um by 149.9 um. The outline is fixed at RTL
-freeze from the measured area.
+utilization in a 4:3 outline. With 8,914 um2 of cells (run R6) and 6,553 um2
+of macros, the core needs 28,640 um2, which the flow rounds to rows and
+sites as a core of 196.6 um by 146.3 um (53.8%) inside a die of 200.9 um by
+150.7 um. The outline is fixed at RTL freeze from the measured area.
 
 Data flows from west to east. The macros stand in a west region of 75 um in
 two columns, with their M4 pin edges facing an 8 um channel or the core, as
@@ -694,12 +694,12 @@ global placement (run R2).
    ``u_ray_ram_1``         fakeram7_64x256     MY     41.26  84.24  74.51   131.04
    ======================= =================== ====== ====== ====== ======= =======
 
-The six slab lanes are placement regions 82.5 um wide and 16 um tall from
+The six slab lanes are placement regions 84 um wide and 16 um tall from
 x = 82.5 um, stacked from north to south in the order x low, x high, y low,
 y high, z low, z high, so that each axis pair meets the merge column at one
-height. A lane holds about 664 um2 of cells in 1,325 um2, about 50% local
+height. A lane holds about 664 um2 of cells in 1,340 um2, about 50% local
 utilization, which leaves room for repair buffers. The merge column stands
-east of the lanes from x = 165.5 um. Every register of a lane or of the merge
+east of the lanes from x = 166.5 um. Every register of a lane or of the merge
 is assigned to its region. The scheduler, control unit, clock root and root
 gates lie along the south edge next to their pins.
 
