@@ -2,19 +2,19 @@
 -- slots.m : slot pipeline, hit queue and credits per cycle
 -- ============================================================================
 
--- The pipeline keeps four of its thirteen stages: stage 1 (issue and pointer
--- read), stage 2 (ray RAM bank read), stage 12 (outcome, credits, leaf and
--- done queues) and stage 13 (pointer write and slot state). Stages 3 to 11
+-- The pipeline keeps four of its fifteen stages: stage 1 (issue and pointer
+-- read), stage 2 (ray RAM bank read), stage 14 (outcome, credits, leaf and
+-- done queues) and stage 15 (pointer write and slot state). Stages 3 to 13
 -- only delay a pass, and a slot has at most one pass in flight. Every pass is
--- shortened alike, so the read at stage 1 still follows the write at stage 13
--- of the slot's previous pass by one cycle, and the pairs 1 and 2, and 12 and
--- 13, stay adjacent. Loads, leaves, hit returns and done words have free
+-- shortened alike, so the read at stage 1 still follows the write at stage 15
+-- of the slot's previous pass by one cycle, and the pairs 1 and 2, and 14 and
+-- 15, stay adjacent. Loads, leaves, hit returns and done words have free
 -- latency, so no order between slots is lost.
 --
 -- The tree has three nodes. Node 0 is the root with a null skip, node 1 is a
 -- leaf whose skip is node 2, and node 2 has an empty box and a null skip.
 --
--- Left out: the node cache is reduced to a tag miss chosen at stage 12 with
+-- Left out: the node cache is reduced to a tag miss chosen at stage 14 with
 -- one outstanding fill, ENABLE stays set and the main domain is never reset.
 -- Rays arrive in the repeating tag order 0, 2, 4, 1, 0 and at most three are
 -- resident or waiting at the port. Three slots of one bank are needed for a
@@ -503,7 +503,7 @@ begin
     assert !InPipeline(chosen) "slot issued while in flight";
   end;
 
-  -- stage 12
+  -- stage 14
   ClearUpdate(next13);
   if stage12.valid & !stage12.bubble then
     s := stage12.slot;
@@ -560,8 +560,8 @@ begin
     end;
   end;
 
-  -- stage 13 and the done port
-  -- A done word can leave in the cycle of its own pass's stage 13. The order
+  -- stage 15 and the done port
+  -- A done word can leave in the cycle of its own pass's stage 15. The order
   -- of the two slot state writes below decides which one wins.
   if DoneTakenBeatsUpdate then
     ApplyUpdate();
