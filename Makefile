@@ -133,7 +133,11 @@ $(eval $(call stamp,4_1_tree,$(BUILD)/3_place.odb flow/clock_tree.tcl $(REPORT) 
 $(BUILD)/4_1_tree.odb: $(STAMPS)/4_1_tree.sha256
 	$(call run_tcl,flow/clock_tree.tcl,4_1_tree)
 
-$(eval $(call stamp,4_cts,$(BUILD)/4_1_tree.odb flow/clock_repair.tcl $(REPORT) $(LOAD) $(SDC)))
+$(eval $(call stamp,4_2_chains,$(BUILD)/4_1_tree.odb flow/scan_restitch.py))
+$(BUILD)/4_2_chains.odb: $(STAMPS)/4_2_chains.sha256
+	$(call run_python,flow/scan_restitch.py $(BUILD)/4_1_tree.odb $@ $(BUILD)/reports/scan_chains.txt,4_2_chains)
+
+$(eval $(call stamp,4_cts,$(BUILD)/4_2_chains.odb flow/clock_repair.tcl $(REPORT) $(LOAD) $(SDC)))
 $(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sha256
 	$(call run_tcl,flow/clock_repair.tcl,4_cts)
 

@@ -4,7 +4,7 @@
 
 source flow/load.tcl
 source flow/stage_report.tcl
-read_design_db 4_1_tree.odb
+read_design_db 4_2_chains.odb
 
 # The port budgets count from the mean register arrival once the tree is
 # built, so the SDC is read with the tree flag set.
@@ -51,6 +51,10 @@ global_connect
 # Detailed placement
 # ============================================================================
 
+# The hold buffers of the west input ports crowd the strip beside the SRAMs
+# beyond the legalizer's default reach of about 27 um, so they are placed
+# with a wider reach first, inside the regions.
+detailed_placement -max_displacement {60 60}
 legalize
 
 # ============================================================================

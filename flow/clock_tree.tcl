@@ -50,11 +50,8 @@ estimate_parasitics -placement
 # ============================================================================
 
 # The SRAMs hang on one branch of their own, so that their pin loads do not
-# slow a half of the register tree. A root buffer among them is fed from the
-# tree net whose arrival at FF, plus two buffers, is closest to the mean
-# register arrival less macro_clock_lead, and each SRAM has a buffer beside
-# its clock pin. Distance counts 0.1 ps a um, so that a near net wins over a
-# slightly better timed far one.
+# slow a half of the register tree, and each SRAM has a buffer beside its
+# clock pin.
 proc arrival_ff {pin} {
     sta::worst_slack_cmd max
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -165,39 +162,13 @@ global_connect
 set latencies [dict get [register_latencies] clk ff]
 set mean_ff [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
 set target [expr {$mean_ff - $macro_clock_lead}]
-set buffer_delay 27.0
 
-set sum_x 0.0
-set sum_y 0.0
-foreach iterm $macro_clocks {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-}
-set root_x [expr {$sum_x / [llength $macro_clocks]}]
-set root_y [expr {$sum_y / [llength $macro_clocks]}]
-
-set best ""
-set best_cost 1e9
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} continue
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {[string match *hclk* [$net getName]] || [behind_gate $net]} continue
-    set arrival [arrival_ff [get_pins [$inst getName]/Y]]
-    lassign [$output getAvgXY] found x y
-    set distance [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
-    set cost [expr {abs($arrival + 2 * $buffer_delay - $target) + 0.1 * $distance}]
-    if {$cost < $best_cost} {
-        set best_cost $cost
-        set best [list $net $arrival]
-    }
-}
-lassign $best tap_net tap_arrival
-puts [format "mean register arrival at ff %.1f ps, SRAM target %.1f ps, branch from %s at %.1f ps" \
-    $mean_ff $target [$tap_net getName] $tap_arrival]
-
+# The branch starts on the clock port's net beside the tree's root buffer,
+# where one more pin costs the registers nothing, and is then delayed by
+# buffers ahead of its root until the SRAMs arrive at the target.
+set tap_net [$block findNet clk]
 set sram_root [add_buffer $cts_root_buffer clkbuf_sram_root $tap_net]
+lassign [[[$block findInst clkbuf_0_clk] findITerm A] getAvgXY] found root_x root_y
 place_cell $sram_root $root_x $root_y
 set branch [[$sram_root findITerm Y] getNet]
 set taps {}
@@ -212,6 +183,36 @@ foreach iterm $macro_clocks {
     }
     $iterm connect [dict get $taps $name]
 }
+global_connect
+
+proc sram_mean_ff {taps} {
+    set times {}
+    dict for {name net} $taps {
+        foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+            lappend times [arrival_ff $pin]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+estimate_parasitics -placement
+set sram_mean [sram_mean_ff $taps]
+set macro_step_ps 10.0
+set macro_step_limit 16
+set steps 0
+while {$sram_mean < $target - $macro_step_ps / 2 && $steps < $macro_step_limit} {
+    set input [$sram_root findITerm A]
+    set buffer [add_buffer $root_step_cell clkbuf_sram_step_$steps [$input getNet]]
+    place_cell $buffer $root_x $root_y
+    $input disconnect
+    $input connect [[$buffer findITerm Y] getNet]
+    incr steps
+    estimate_parasitics -placement
+    set sram_mean [sram_mean_ff $taps]
+}
+set tap_arrival [arrival_ff [get_pins clkbuf_sram_root/A]]
+puts [format "mean register arrival at ff %.1f ps, SRAM target %.1f ps, SRAMs at %.1f ps after %d buffers" \
+    $mean_ff $target $sram_mean $steps]
 global_connect
 
 # ============================================================================
@@ -303,7 +304,7 @@ estimate_parasitics -placement
 set latencies [dict get [register_latencies] clk ff]
 set mean_ff [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
 set report [open $reports_dir/4_1_tree_taps.txt w]
-puts $report [format "branch from %s, %.1f ps at ff" [$tap_net getName] $tap_arrival]
+puts $report [format "branch root at %.1f ps at ff, %d buffers ahead of it" $tap_arrival $steps]
 puts $report [format "%-28s %10s %10s" sram pin_ff_ps lead_ps]
 dict for {name net} $taps {
     foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {

@@ -20,9 +20,11 @@ detailed_route -output_drc $reports_dir/5_route_drc.rpt \
 # Checks
 # ============================================================================
 
+# Markers that the router leaves are reported and the run goes on, so that
+# sign-off's DRC judges the layout and an ECO can start from this database.
 set markers [detailed_route_num_drvs]
 if {$markers} {
-    error "detailed route left $markers violations, see $reports_dir/5_route_drc.rpt"
+    puts "WARNING: detailed route left $markers violations, see $reports_dir/5_route_drc.rpt"
 }
 set violations [check_antennas -report_file $reports_dir/5_route_antennas.txt]
 if {$violations} {

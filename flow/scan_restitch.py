@@ -1,0 +1,119 @@
+# ============================================================================
+# scan_restitch.py : scan chains reordered by clock leaf
+# ============================================================================
+
+import sys
+
+from openroad import Design, Tech
+
+source, target, report_path = sys.argv[1:4]
+tech = Tech()
+design = Design(tech)
+design.readDb(source)
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def driver_of(net):
+    if net is None:
+        return None
+    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+
+
+def location(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def port_source(name):
+    net = block.findBTerm(name).getNet()
+    for iterm in net.getITerms():
+        if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith("BUF"):
+            return iterm.getInst().findITerm("Y").getNet()
+    return net
+
+
+def next_flop(net):
+    return next((iterm.getInst() for iterm in net.getITerms()
+                 if iterm.getMTerm().getName() == "SI" and iterm.isInputSignal()), None)
+
+
+# ============================================================================
+# Chains as stitched at placement
+# ============================================================================
+
+chains = []
+limit = len(block.getInsts())
+for index in range(8):
+    chain = []
+    flop = next_flop(port_source(f"scan_in[{index}]"))
+    while flop is not None:
+        chain.append(flop)
+        if len(chain) > limit:
+            sys.exit(f"scan_restitch: chain {index} loops")
+        flop = next_flop(flop.findITerm("QN").getNet())
+    chains.append(chain)
+
+# A buffer that repair put inside a chain would end the walk early.
+flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH"))
+if sum(len(chain) for chain in chains) != flops:
+    sys.exit(f"scan_restitch: the chains hold {sum(len(chain) for chain in chains)} of {flops} scan flops")
+
+# ============================================================================
+# New order
+# ============================================================================
+
+# A shift path between two flops of one clock leaf has almost no skew, and
+# one between leaves can have the whole skew of the tree against it. Each
+# chain therefore takes the flops of a leaf one after another, and goes on to
+# the nearest leaf not yet taken. The last flop stays last, since it was
+# chosen at placement so that no chain ends on a synchronizer's first stage.
+lines = []
+for index, chain in enumerate(chains):
+    last = chain[-1]
+    groups = {}
+    for flop in chain[:-1]:
+        groups.setdefault(flop.findITerm("CLK").getNet().getName(), []).append(flop)
+    centres = {}
+    for name, members in groups.items():
+        points = [location(flop) for flop in members]
+        centres[name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+    order = []
+    here = location(chain[0])
+    while groups:
+        name = min(groups, key=lambda key: distance(centres[key], here))
+        members = groups.pop(name)
+        while members:
+            flop = min(members, key=lambda member: distance(location(member), here))
+            members.remove(flop)
+            order.append(flop)
+            here = location(flop)
+    order.append(last)
+
+    before = sum(distance(location(a), location(b)) for a, b in zip(chain, chain[1:]))
+    previous = port_source(f"scan_in[{index}]")
+    crossings = 0
+    for position, flop in enumerate(order):
+        scan_input = flop.findITerm("SI")
+        scan_input.disconnect()
+        scan_input.connect(previous)
+        if position > 0 and order[position - 1].findITerm("CLK").getNet().getName() != \
+                flop.findITerm("CLK").getNet().getName():
+            crossings += 1
+        previous = flop.findITerm("QN").getNet()
+    after = sum(distance(location(a), location(b)) for a, b in zip(order, order[1:]))
+    clock = "hclk" if index == 7 else "clk"
+    lines.append(f"chain {index}  {clock:5s} {len(order):6d} flops  {after:9.1f} um  "
+                 f"{order[0].getName()} ... {order[-1].getName()}  "
+                 f"leaf changes {crossings}, {before:.1f} um before")
+
+with open(report_path, "w") as report:
+    report.write("\n".join(lines) + "\n")
+print(open(report_path).read())
+
+design.writeDb(target)
