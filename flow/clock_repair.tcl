@@ -44,7 +44,12 @@ if {[slvt_share] > $slvt_limit} {
 # Hold at FF
 # ============================================================================
 
+# The platform bars the HB delay cells with the other weak cells. Hold repair
+# takes them, since one replaces about two and a half BUFx2 at FF.
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
+set_dont_use $delay_cells
 global_connect
 
 # ============================================================================

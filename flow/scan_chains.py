@@ -4,6 +4,7 @@
 
 import sys
 
+import odb
 from openroad import Design, Tech
 
 source, target, report_path = sys.argv[1:4]
@@ -126,9 +127,19 @@ def connect_output(name, net):
         driver.getInst().findITerm("A").disconnect()
         driver.getInst().findITerm("A").connect(net)
         return
+    # A port that had no buffer gets one, so that the chain end does not
+    # drive the port wire together with its own logic.
     bterm = block.findBTerm(name)
     bterm.disconnect()
-    bterm.connect(net)
+    buffer = odb.dbInst_create(block, tech.getDB().findMaster("BUFx2_ASAP7_75t_L"), f"scan_out_buffer_{name[9:-1]}")
+    output = odb.dbNet_create(block, f"scan_out_buffer_{name[9:-1]}_out")
+    buffer.findITerm("A").connect(net)
+    buffer.findITerm("Y").connect(output)
+    bterm.connect(output)
+    box = bterm.getBBox()
+    buffer.setLocation(min(max(box.xMin(), block.getCoreArea().xMin()), block.getCoreArea().xMax() - buffer.getMaster().getWidth()),
+                       block.getCoreArea().yMin())
+    buffer.setPlacementStatus("PLACED")
 
 
 lines = []

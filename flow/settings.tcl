@@ -147,8 +147,8 @@ set cts_clock_layer  M5
 # wherever a trunk wire meets a via (411 markers left after ten passes).
 set trunk_ndr        {spacing 2}
 
-# The SRAM branch starts on the tree net that, with two buffers, arrives
-# this much ahead of the mean register at FF.
+# The SRAM branch arrives this much ahead of the mean register at FF, so
+# that the SRAMs' 50 ps input hold needs no buffers.
 set macro_clock_lead 60.0
 set macro_clock_cell BUFx8_ASAP7_75t_L
 

@@ -13,8 +13,8 @@ Every run of the flow that decided something is listed in Table 1, with its
 own record in this folder. Timing is at the SS corner (0.63 V, 100 C) with
 5% OCV derates, 27 ps setup uncertainty and scan flip-flops in place, and
 hold at the FF corner. Clocks are ideal up to detailed placement, so hold
-figures there are before any repair. No run of the frozen netlist has been
-routed, so routing overflow and DRC counts are not measured for it.
+figures there are before any repair. R9 is the first routed run, and its
+figures are sign-off's, with extracted parasitics.
 
 .. table:: Table 1. Runs
 
@@ -40,12 +40,15 @@ routed, so routing overflow and DRC counts are not measured for it.
    R8    buffers ahead of root gates   clock tree +25.2   0          +10.0    not run    --    not kept     r7_final
                                        repair,
                                        failed
+   R9    SRAM branch from the clock    detailed   -27.4   -0.085     -28.5    0          0     9,432        r9_route
+         pin, chains by clock leaf     route,
+                                       sign-off
    ===== ============================= ========== ======= ========== ======== ========== ===== ============ =============
 
-The cell area is the synthesized standard-cell area before placement. R2
-gives the figures of arrangement A first. The clock-tree rows of R7 and R8 are
-after setup and hold repair, whose legalization then failed, so no database
-of them was kept.
+The cell area is the synthesized standard-cell area before placement, and
+for R9 the routed one. R2 gives the figures of arrangement A first. The
+clock-tree rows of R7 and R8 are after setup and hold repair, whose
+legalization then failed, so no database of them was kept.
 
 R6 was made by ``make place`` on commit 54df56b, from a clean copy of the
 tree. R4 ran on commit 84a48d6 and R5 on b73a7e1, each with the flow
@@ -53,4 +56,6 @@ scripts then in the working tree, and R1 to R3 on earlier commits.
 R7 was made by ``make place`` with 8 threads on the RTL of commit eaf9b76
 and the flow scripts of the commit that adds its record, then by the clock
 tree stages of the scripts before the root gate buffers. R8 ran the tree
-and repair stages of that commit directly on R7's placed database.
+and repair stages of that commit directly on R7's placed database. R9 is
+``make`` with 8 threads on commit 1146b3a from a clean build folder, whose
+placement repeated R7's exactly.

@@ -88,6 +88,31 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in at floorplan and chains stitched after placement"
 
 # ------------------------------------------------------------------------------
+# Ports without logic, from the datasheet
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["leaf_data[6]", "leaf_data[7]"]
+reason = "the leaf word's slot field has 8 bits, and its upper two are 0 with 64 slots"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ both start a transfer and IDLE and BUSY neither, so only HTRANS[1] decides"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+          "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the widest writable field is BASE[23:0], and bits without a field are not stored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hit_data[42]", "hit_data[43]", "hit_data[44]", "hit_data[45]", "hit_data[46]", "hit_data[47]"]
+reason = "bits 47 to 42 of the hit word are ignored"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
@@ -96,6 +121,30 @@ scheme = "reset"
 from   = ["rst_n", "hresetn"]
 modes  = ["func"]
 reason = "both resets are asserted asynchronously and synchronized in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.request", "u_ctrl.acknowledge"]
+modes  = ["func"]
+reason = "four-phase register handshake, each direction through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ctrl.bus_reset_sync.hold_stage", "u_ctrl.main_reset_sync.hold_stage"]
+modes  = ["func"]
+reason = "each side also resets while the other domain is in reset, through a synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.held_index", "u_ctrl.held_write", "u_ctrl.held_wdata"]
+modes  = ["func"]
+reason = "loaded by the hclk side before the request rises and held until the acknowledge is seen, taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.held_rdata", "u_ctrl.held_error"]
+modes  = ["func"]
+reason = "loaded by the clk side with the rising acknowledge and held until the request falls, taken on the synchronized acknowledge"
 
 # ------------------------------------------------------------------------------
 # Power
