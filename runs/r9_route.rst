@@ -174,7 +174,9 @@ pointer, which lost the SRAM's 60 ps lead. The hold misses at FF are leaf
 queue entries loaded from the advance and merge stages (338), scan inputs
 (77) and registers behind input ports (65). The drop peaks at the
 ``u_ptr_rf`` SRAM at the west edge of the core, where the nearest VSS bump
-point is 27 um away. ``scan_out[7]`` is driven straight from the last flop of the
+point is 27 um away. The 54 VDD and 39 VSS bump points of the sign-off
+configuration were read against the M9 straps of R9's grid, and each lies
+on a strap of its own rail. ``scan_out[7]`` is driven straight from the last flop of the
 ``hclk`` chain, since the chains are stitched after the ports get their
 buffers and that port had none.
 
@@ -216,21 +218,24 @@ registers one level up, which overloaded the upper nets and raised the skew
 at SS to 251.9 ps, so it was dropped.
 
 The platform bars the HB delay cells with the other weak cells. A second
-trial repeated R9's repair after the tree with them allowed for hold (Table
-7), and this tree's flow now does so. No routed run has used it yet.
+trial repeated R9's repair after the tree with them allowed for hold, and
+the flow of commit 9833a16 does so. R10 is ``make`` on that commit up to
+global routing (Table 7). Its tree and hold cells repeat the trial's, and
+it has not been routed in detail.
 
-.. table:: Table 7. Repair after the tree, R9 and the HB trial
+.. table:: Table 7. Repair after the tree, R9, the HB trial and R10
 
-   ============================== ================ ================
-   Item                           R9               HB trial
-   ============================== ================ ================
-   Hold cells                     6,779 BUFx2      2,691 HB4xp67,
-                                                   2 BUFx2
-   Cells, area                    64,784, 9,410.4  60,698, 9,191.0
-   Setup, hold after legalizing   -0.7, +7.8 ps    +0.8, +0.5 ps
-   Global route WNS, TNS at SS    -10.0, -40.5 ps  -8.2, -81.3 ps
-   Global route hold at FF        -9.1, -206.8 ps  -1.4, -2.6 ps
-   ============================== ================ ================
+   ============================== ================ ================ ================
+   Item                           R9               HB trial         R10
+   ============================== ================ ================ ================
+   Hold cells                     6,779 BUFx2      2,691 HB4xp67,   2,691 HB4xp67,
+                                                   2 BUFx2          2 BUFx2
+   Cells after the tree repair    64,784           60,698           60,712
+   Setup, hold after legalizing   -0.7, +7.8 ps    +0.8, +0.5 ps    +0.8, +0.5 ps
+   Global route WNS, TNS at SS    -10.0, -40.5 ps  -8.2, -81.3 ps   -7.0, -42.6 ps
+   Global route hold at FF        -9.1, -206.8 ps  -1.4, -2.6 ps    -10.5, -180.0 ps
+   Global route wire              580,551 um       not kept         569,718 um
+   ============================== ================ ================ ================
 
 8 Repair After Routing
 ======================

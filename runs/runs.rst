@@ -43,10 +43,12 @@ figures are sign-off's, with extracted parasitics.
    R9    SRAM branch from the clock    detailed   -27.4   -0.085     -28.5    0          0     9,432        r9_route
          pin, chains by clock leaf     route,
                                        sign-off
+   R10   HB hold cells, scan_out       global     -7.0    -0.043     -10.5    0          --    9,203        r9_route
+         buffers                       route
    ===== ============================= ========== ======= ========== ======== ========== ===== ============ =============
 
 The cell area is the synthesized standard-cell area before placement, and
-for R9 the routed one. R2 gives the figures of arrangement A first. The
+for R9 and R10 the one of their last stage. R2 gives the figures of arrangement A first. The
 clock-tree rows of R7 and R8 are after setup and hold repair, whose
 legalization then failed, so no database of them was kept.
 
