@@ -161,7 +161,12 @@ $(BUILD)/reports/5_route.png: $(BUILD)/5_route.odb flow/picture.tcl
 # Finishing
 # ============================================================================
 
-$(eval $(call stamp,6_final,$(BUILD)/5_route.odb flow/finish.tcl $(LOAD)))
+# Repair on the routed database, with every wire routed again from its guide
+$(eval $(call stamp,5_2_repair,$(BUILD)/5_route.odb flow/route_repair.tcl $(REPORT) $(LOAD) $(SDC)))
+$(BUILD)/5_2_repair.odb: $(STAMPS)/5_2_repair.sha256
+	$(call run_tcl,flow/route_repair.tcl,5_2_repair)
+
+$(eval $(call stamp,6_final,$(BUILD)/5_2_repair.odb flow/finish.tcl $(LOAD)))
 $(BUILD)/6_final.odb: $(STAMPS)/6_final.sha256
 	$(call run_tcl,flow/finish.tcl,6_final)
 

@@ -4,7 +4,7 @@
 
 source flow/load.tcl
 source flow/stage_report.tcl
-read_design_db 5_route.odb
+read_design_db 5_2_repair.odb
 set ::clock_tree_built 1
 read_checked_sdc constraints/trv_tile_flow.sdc
 
@@ -60,6 +60,6 @@ write_verilog -include_pwr_gnd $build_dir/6_final_physical.v
 # ============================================================================
 
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/5_route.spef
+    read_spef -corner $corner $build_dir/5_2_repair.spef
 }
 write_stage_report 6_final

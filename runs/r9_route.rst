@@ -240,20 +240,31 @@ it has not been routed in detail.
 8 Repair After Routing
 ======================
 
-A trial repair on R9's routed database, with its own extraction read for
-each corner, reached +5.5 ps of setup at SS by resizing 4 cells and +5.0 ps
-of hold at FF with 264 hold buffers, and the 665 new and resized cells
-legalized with every other cell locked. The detailed router, run on the
-routed database after an incremental global route, then took every net as
-new: it reported 712,596 markers at 30% of its first iteration and was
-stopped. Routing from the guides with every signal wire removed, as a
-stage of its own, is the next step.
+A repair stage on R9's routed database (``flow/route_repair.tcl``) reads
+its own extraction for each corner, resizes for setup and buffers for hold,
+legalizes the new and resized cells with every other cell locked, and then
+routes every net again from its guide. A first trial kept the old wires of
+the untouched nets, and the detailed router took every net as new against
+them (712,596 markers at 30% of its first iteration), so it was stopped.
+
+The second trial removed every wire. Repair met setup by resizing 4 cells
+(+5.5 ps at SS) and hold with 264 buffers (+5.0 ps at FF), and detailed
+routing ended with no marker after seven iterations (18,754 markers after
+the first, then 2,232 and 1,359), in about 100 minutes. The flow's
+extraction then read +0.3 ps of setup and +0.3 ps of hold, with 65,680
+cells. A ``signoff run --only slack,clocks,routing,electrical`` on the
+result passed setup in both modes at every corner and hold at SS and TT,
+and left 2 endpoints at FF missing hold by 0.7 ps (``ray_in_data[224]`` into
+the skid buffer). Its clocks and routing checks had not ended at this
+record's commit. The stage now runs in ``make`` between detailed routing
+and finishing.
 
 9 Not Checked
 =============
 
-R9's routed database has no timing repair, so its setup and hold misses are
-open. The HB hold cells and the port buffer that the chain stitching now
+R9's own final layout has no repair after routing, so its setup and hold
+misses stand in the pending list. The repaired trial was judged only for
+slack and electrical rules. The HB hold cells and the port buffer that the chain stitching now
 puts on every ``scan_out`` port that has none are in this tree's flow, and
 no routed run has used them. The sign-off DRC ran on 60 of the die's 300
 windows, as it draws them.
