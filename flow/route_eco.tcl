@@ -49,18 +49,24 @@ for {set pass 0} {$pass < 8} {incr pass} {
     puts [format "pass %d: %d cells to SLVT, wns ss %.1f ps" $pass [dict size $cells] [sta::worst_slack -max -corner ss]]
 }
 
-# A pin over its slew limit gets the driver of its net swapped, which is
-# stronger in SLVT at the same footprint, and then, while the pin is still
-# over, the drivers one level further back, whose faster edges help too.
+# A standard-cell pin within 5% of its slew limit gets the driver of its
+# net swapped, which is stronger in SLVT at the same footprint, and then,
+# while the pin is still near the limit, the drivers one level further back,
+# whose faster edges help too. The margin covers the difference between
+# the flow's extraction and sign-off's.
+set slew_limit 320.0
 proc slew_violators {} {
+    set_max_transition [expr {0.95 * $::slew_limit}] [current_design]
     sta::redirect_string_begin
     report_check_types -max_slew -violators
     set text [sta::redirect_string_end]
+    set_max_transition 1e6 [current_design]
     set pins {}
     foreach line [split $text \n] {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
-        }
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
+        set inst [[ord::get_db_block] findInst [get_full_name [[get_pins $pin] instance]]]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
+        lappend pins $pin
     }
     return $pins
 }

@@ -27,6 +27,76 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# ============================================================================
+# Slew on routed wires
+# ============================================================================
+
+# A net that the router takes round an SRAM column can end over the slew
+# limit that placement met (R11, 233 um for 105 um between the pins). Every
+# standard-cell pin within 5% of the limit gets its driver replaced by the
+# smallest equivalent cell of at least 1.5 times the area and the same Vt.
+# The design limit is tightened only while the pins are listed. The tool
+# takes the lower of the design and library limits, so a design limit far
+# above every library limit then stands for none, and macro pins keep
+# their own.
+set slew_limit 320.0
+proc slew_drivers {limit} {
+    set_max_transition [expr {0.95 * $limit}] [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set_max_transition 1e6 [current_design]
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins $name]
+        set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set drivers [get_full_name [$driver instance]] [$driver instance]
+        }
+    }
+    return [dict values $drivers]
+}
+
+proc stronger_cell {master} {
+    sta::make_equiv_cells [$master liberty_library]
+    set vt [lindex [split [get_name $master] _] end]
+    set area [get_property $master area]
+    set best ""
+    foreach cell [sta::find_equiv_cells $master] {
+        set name [get_name $cell]
+        if {![string match *_$vt $name] || [string match HB* $name] || [get_property $cell dont_use]} continue
+        set cell_area [get_property $cell area]
+        if {$cell_area >= 1.5 * $area && ($best eq "" || $cell_area < [get_property $best area])} {
+            set best $cell
+        }
+    }
+    return $best
+}
+
+set upsized {}
+foreach inst [slew_drivers $slew_limit] {
+    set name [get_full_name $inst]
+    if {[string match clkbuf_* $name] || [string match delaybuf_* $name]} {
+        puts "WARNING: clock tree cell $name drives a pin near its slew limit, left as built"
+        continue
+    }
+    set master [lindex [get_lib_cells -of_objects $inst] 0]
+    set stronger [stronger_cell $master]
+    if {$stronger eq ""} {
+        puts "WARNING: no stronger cell for [get_full_name $inst] ([get_name $master])"
+        continue
+    }
+    puts "[get_full_name $inst]: [get_name $master] to [get_name $stronger]"
+    replace_cell $inst $stronger
+    lappend upsized [get_full_name $inst]
+}
+
+# ============================================================================
+# Setup and hold
+# ============================================================================
+
 # Repair runs only where the routed block misses, and then keeps a margin.
 set missed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0}]
 global_route -start_incremental
@@ -58,7 +128,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-if {$missed} {
+if {$missed || [llength $upsized]} {
     legalize 0
 }
 foreach inst $locked {
@@ -133,6 +203,7 @@ foreach corner $corners {
 }
 set report [open $reports_dir/5_2_repair_eco.txt w]
 puts $report [format "%-24s %10s" item value]
+puts $report [format "%-24s %10d" drivers_upsized [llength $upsized]]
 puts $report [format "%-24s %10d" cells_changed [llength $changed]]
 puts $report [format "%-24s %10d" nets_of_changed_cells [dict size $touched]]
 puts $report [format "%-24s %10s" all_nets_routed_again [expr {[llength $changed] ? "yes" : "no"}]]
