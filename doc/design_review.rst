@@ -179,10 +179,13 @@ or run that now covers each.
    C5   moderate  The router cannot route only the nets that   Repair after routing routes the block again     run R11 record, Table 3
                   a repair changed; kept wires block the new   from its guides, and runs only on a miss.
                   cells' pins.
-   C6   serious   A write answered with ERROR during a main    Not fixed. The bench's synchronizer model       ``tb/run_bench.sh mainreset`` fails
-                  reset can still be applied when both reset   takes a late change at the next edge, and the   (listed miss)
-                  synchronizers capture one edge late.         ``mainreset`` run fails on it. A change of the
-                                                               RTL or of the minimum reset width is needed.
+   C6   serious   A CTRL write whose address phase comes just  Not fixed, since the RTL is frozen. The stale   ``tb/run_bench.sh mainreset`` fails for 32
+                  after ``rst_n`` falls can be applied two     request arrives at most 8.56 ns after ``rst``   of seeds 0 to 199 (listed miss)
+                  ``clk`` cycles after an 8-cycle reset ends,  rises, so a minimum ``rst_n`` width of 10
+                  though answered with ERROR. The request      ``clk`` cycles avoids it (0 of 200 seeds fail
+                  rises during the reset but reaches ``clk``   in a bench copy). Holding the arm flip-flop
+                  only after it, when the request synchronizer clear for three cycles after ``rst`` falls
+                  and one reset synchronizer capture late.     keeps 8 cycles (0 of 200 in an RTL copy).
    C7   minor     A wire buffer that placement repair put on   The restitch walks through buffers.             run R11, ``4_2_chains`` stage
                   a shift net ended the chain walk early, and
                   the first attempt of R11 stopped.
