@@ -251,15 +251,16 @@ bench:
 
 # Every result from a clean checkout to the hand-off views, then sign-off and
 # the project's own checks side by side. Either one failing fails the target.
-# RECORD=1 writes the run's figures to runs/signoff.csv, and RELEASE=1 adds
-# the release bars, under which nothing may be open.
+# RECORD=1 writes the run's figures to runs/signoff.csv. RELEASE=1 adds the
+# release bars, under which nothing may be open and the figures are compared
+# with that record, so the two go in runs of their own.
 signoff:
 	$(MAKE) synth floorplan place cts route final views
 	@mkdir -p build/checks
 	scripts/project_checks.sh $(BUILD) > build/checks/summary.txt 2>&1 & checks=$$!; \
 	status=0; \
 	signoff run signoff/trv_tile.toml -D build=$(BUILD) --out build/signoff/full -j $(THREADS) \
-	    $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
+	    $(if $(RELEASE),--release,$(if $(RECORD),--record)) || status=1; \
 	wait $$checks || status=1; \
 	cat build/checks/summary.txt; \
 	exit $$status
