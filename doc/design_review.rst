@@ -152,7 +152,7 @@ RTL or the flow.
 5 Closure Runs
 ==============
 
-Table 5 lists what the closure runs R9 to R11 and the bench found that a
+Table 5 lists what the closure runs R9 to R12 and the bench found that a
 review of the plan or of the flow could have found earlier, with the test
 or run that now covers each.
 
@@ -189,4 +189,8 @@ or run that now covers each.
    C7   minor     A wire buffer that placement repair put on   The restitch walks through buffers.             run R11, ``4_2_chains`` stage
                   a shift net ended the chain walk early, and
                   the first attempt of R11 stopped.
+   C8   moderate  A net that the router takes round the SRAM   The repair after routing replaces the driver of run R12 record, Table 1; signoff
+                  column can end over the slew limit that      every standard-cell pin within 5% of its slew   ``electrical`` on R12
+                  placement met with its margin (R11: 321.8 ps limit by a stronger equivalent cell, and the Vt
+                  against 320 ps behind a BUFx3).              swaps work to the same margin.
    ==== ========= ============================================ =============================================== ==========================================

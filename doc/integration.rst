@@ -32,7 +32,7 @@ along the west, east and south edges in the order of Table 1, on one layer
 per edge as the flow settings give. The north edge has no pins.
 
 Table 1 gives the pins of each interface from the LEF abstract of run R9,
-whose pin placement run R11 repeats exactly, in which each pin is a rectangle 0.2 um deep at the die edge, 24 nm wide on M4
+whose pin placement runs R11 and R12 repeat exactly, in which each pin is a rectangle 0.2 um deep at the die edge, 24 nm wide on M4
 and M5 and 32 nm wide on M6. Positions are pin centres, y on the west and
 east edges and x on the south edge, and they run north to south or west to
 east in the order of the edge.
@@ -58,7 +58,7 @@ east in the order of the edge.
 
 Signals are routed on M2 to M7, and M8 and M9 carry only the supply grid.
 The LEF abstract obstructs M1 to M9 over the block, so no top-level wire
-may cross it. In run R11 the obstruction ends at y = 146.24 um, 1.99 um
+may cross it. In runs R11 and R12 the obstruction ends at y = 146.24 um, 1.99 um
 short of the north edge, and R9's layout had no shape in that strip.
 
 3 Port Budgets
@@ -121,20 +121,20 @@ minimum and maximum are taken over the register clock pins, with the SRAMs
 and the clock gates left out, and skew is the maximum less the minimum. The
 last column is the largest distance from the mean of a register on a port
 path. The SS and FF rows come from the flow's clock report on the final
-layout of run R11. The TT row comes from the clocks check of R11's sign-off
+layout of run R12. The TT row comes from the clocks check of R12's sign-off
 run, which reports the mean and the port registers only.
 
-.. table:: Table 3. Clock insertion delay, run R11 (ps)
+.. table:: Table 3. Clock insertion delay, run R12 (ps)
 
    ====== ====== ======== ========= ========= ========= ===============
    Clock  Corner Mean     Minimum   Maximum   Skew      Port registers'
                  arrival                                worst offset
    ====== ====== ======== ========= ========= ========= ===============
    clk    SS     437.6    415.5     464.2     48.7      26.6
-   clk    TT     327.3    not given not given not given 23.5
-   clk    FF     267.5    248.8     292.6     43.8      22.6
-   hclk   SS     120.9    114.7     129.6     14.9      8.7
-   hclk   FF     72.0     68.2      75.9      7.7       3.9
+   clk    TT     327.4    not given not given not given 23.6
+   clk    FF     267.6    248.9     292.6     43.7      22.6
+   hclk   SS     120.9    114.7     129.6     15.0      8.8
+   hclk   FF     72.0     68.2      75.9      7.8       3.9
    ====== ====== ======== ========= ========= ========= ===============
 
 The port budgets count from the mean arrival, so the top must clock the
@@ -148,13 +148,13 @@ the balance point.
 
 The block's timing covers the offset of its port registers from the mean.
 The sign-off bar for that offset is 5% of the period, 44.45 ps for ``clk``,
-and run R11 keeps within 26.6 ps of it at every corner.
+and run R12 keeps within 26.6 ps of it at every corner.
 
 The SRAM clock pins are fed by a separate branch, tapped from the ``clk``
 port net beside the root buffer. Buffers ahead of the branch set the SRAMs
 60 ps ahead of the mean register at FF (flow settings), so that the SRAMs'
 50 ps input hold needs no hold buffers, and each SRAM's own tap is delayed
-toward that lead. After the clock tree of run R11, with estimated wires,
+toward that lead. After the clock tree of runs R11 and R12, with estimated wires,
 the SRAM pins led by 58.0 to 67.8 ps at FF. The lead after routing is not
 reported. The lead is internal to the block and asks
 nothing of the top.
@@ -162,7 +162,7 @@ nothing of the top.
 5 Supplies
 ==========
 
-The supply pins are ``VDD`` and ``VSS`` on M9. In the LEF abstract of run R11
+The supply pins are ``VDD`` and ``VSS`` on M9. In the LEF abstract of run R12
 each rail has nine straps, 1.6 um wide at the pitch of 21.6 um of the flow
 settings, which run north to south over the core from y = 2.15 to 146.08 um.
 Each ``VSS`` strap lies 1.6 um west of a ``VDD`` strap.
@@ -191,11 +191,11 @@ Table 4 gives the supply pins, the bump model and the drop.
                                     139.6 um
    Bumps in each row                5, 4, 5, 4                 4, 5, 4
    Bumps, feed points               18, 54                     13, 39
-   Static drop at TT, run R11       1.62% (11.4 mV)            2.38% (16.6 mV)
+   Static drop at TT, run R12       1.62% (11.4 mV)            2.38% (16.6 mV)
    Drop limit                       3%                         3%
    ================================ ========================== ==========================
 
-In run R11 the drop was computed on the bench workload at a block power of
+In run R12 the drop was computed on the bench workload at a block power of
 78.22 mW. Both peaks lie at ``u_ptr_rf`` at the west edge of the core, where
 the grid has SRAM straps at the core pitch and one more M7 pair under the
 M9 pair nearest the edge (datasheet section 11).
@@ -228,7 +228,7 @@ chain ends carry functional data with the budgets of Table 2.
 
 Table 6 gives the chains.
 
-.. table:: Table 6. Scan chains, runs R9 and R11
+.. table:: Table 6. Scan chains, runs R9 to R12
 
    ====== ====== =========== ================ ================
    Chain  Clock  Flip-flops  Input            Output

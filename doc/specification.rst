@@ -943,23 +943,23 @@ own tap. Nets that drive only tree cells carry twice the usual spacing.
 12.3 Measured Tree
 ------------------
 
-Table 21 gives the register clock arrivals of run R11 as sign-off measures
+Table 21 gives the register clock arrivals of run R12 as sign-off measures
 them on the final layout, with the derates of the SDC. The SRAMs take their
 clock 58 to 68 ps before the mean at FF (after the tree, estimated wires).
 
-.. table:: Table 21. Clock arrivals of ``clk``, run R11, sign-off
+.. table:: Table 21. Clock arrivals of ``clk``, run R12, sign-off
 
    ======== ============== ================ ============================
    Corner   Mean arrival   Tree skew        Port registers, worst offset
    ======== ============== ================ ============================
    SS       437.6 ps       48.7 ps          26.6 ps
-   TT       327.3 ps       --               23.5 ps
-   FF       267.5 ps       --               22.6 ps
+   TT       327.4 ps       --               23.6 ps
+   FF       267.6 ps       --               22.6 ps
    ======== ============== ================ ============================
 
-The skew is sign-off's figure at SS; the flow's own report gives 43.8 ps at
+The skew is sign-off's figure at SS; the flow's own report gives 43.7 ps at
 FF. ``hclk`` arrives at 120.9 ps at SS, with its port registers within
-8.7 ps of the mean. The clock slew at the flip-flops is at most 42.2 ps at
+8.8 ps of the mean. The clock slew at the flip-flops is at most 42.2 ps at
 TT.
 
 13 Verification

@@ -52,6 +52,8 @@ figures are sign-off's, with extracted parasitics.
                                        route
    R11   repair routed again, Vt swaps final,      +12.1   0          +3.5     0          0     9,163        r11_closure
                                        sign-off
+   R12   drivers near the slew limit   final,     +12.55  0          +3.4     0          0     9,163        r12_closure
+         replaced after routing        sign-off
    ===== ============================= ========== ======= ========== ======== ========== ===== ============ =============
 
 The cell area is the synthesized standard-cell area before placement, and
@@ -70,4 +72,8 @@ and repair stages of that commit directly on R7's placed database. R9 is
 placement repeated R7's exactly. R11 is ``make signoff`` with 12 threads
 on commit fe0e16c in a clean clone, with the stages up to the clock tree
 taken from a first attempt on commit df4fc45 whose chain restitch failed,
-and its last stages from commit 7b1fe5e on the folder of fe0e16c.
+and its last stages from commit 7b1fe5e on the folder of fe0e16c. R12 is
+``make signoff`` with 12 threads in a clean clone of commit dc0edb4 from an
+empty build folder, with its sign-off step run by a second ``make signoff``
+on commit 08a2ba7 in the same folder, after a Makefile fix that changed no
+flow input. R12's stages up to detailed route repeat R11's exactly.
