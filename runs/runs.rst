@@ -54,6 +54,8 @@ figures are sign-off's, with extracted parasitics.
                                        sign-off
    R12   drivers near the slew limit   final,     +12.55  0          +3.4     0          0     9,163        r12_closure
          replaced after routing        sign-off
+   R13   release run of 08a2ba7        final,     +12.55  0          +3.4     0          0     9,163        release_1_0
+                                       sign-off
    ===== ============================= ========== ======= ========== ======== ========== ===== ============ =============
 
 The cell area is the synthesized standard-cell area before placement, and
@@ -76,4 +78,6 @@ and its last stages from commit 7b1fe5e on the folder of fe0e16c. R12 is
 ``make signoff`` with 12 threads in a clean clone of commit dc0edb4 from an
 empty build folder, with its sign-off step run by a second ``make signoff``
 on commit 08a2ba7 in the same folder, after a Makefile fix that changed no
-flow input. R12's stages up to detailed route repeat R11's exactly.
+flow input. R12's stages up to detailed route repeat R11's exactly. R13
+is ``make signoff`` with 12 threads and ``RELEASE=1`` in a clean clone of
+commit 08a2ba7 from an empty build folder, and repeats R12 stage for stage.
