@@ -51,17 +51,20 @@ handoff:   views
 # ============================================================================
 
 # A stage reruns when the hash of its inputs and settings changes, not when a
-# date does. The stamp file is rewritten only when its content differs.
+# date does. The stamp file is rewritten only when its content differs. The
+# fourth argument names another flow folder.
 define stamp
-$(STAMPS)/$(1).sha256: $(2) FORCE
-	@mkdir -p $(STAMPS) $(LOGS) $(BUILD)/reports
+$(or $(4),$(BUILD))/stamps/$(1).sha256: $(2) FORCE
+	@mkdir -p $(or $(4),$(BUILD))/stamps $(or $(4),$(BUILD))/logs $(or $(4),$(BUILD))/reports
 	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 TIME        = /usr/bin/time -f "$@: %e s, %M kB"
-run_tcl    = $(TIME) $(OPENROAD) -no_init -exit $(1) 2>&1 | tee $(LOGS)/$(2).log
-run_python = $(TIME) $(OPENROAD) -python -exit $(1) 2>&1 | tee $(LOGS)/$(2).log
+# FLOW_DIR is the flow folder of the target, which an ECO's targets change.
+FLOW_DIR   := $(BUILD)
+run_tcl    = BUILD_DIR=$(FLOW_DIR) $(TIME) $(OPENROAD) -no_init -exit $(1) 2>&1 | tee $(FLOW_DIR)/logs/$(2).log
+run_python = BUILD_DIR=$(FLOW_DIR) $(TIME) $(OPENROAD) -python -exit $(1) 2>&1 | tee $(FLOW_DIR)/logs/$(2).log
 
 # ============================================================================
 # Synthesis
@@ -176,49 +179,96 @@ $(eval $(call stamp,6_final,$(BUILD)/5_3_eco.odb flow/finish.tcl $(LOAD)))
 $(BUILD)/6_final.odb: $(STAMPS)/6_final.sha256
 	$(call run_tcl,flow/finish.tcl,6_final)
 
-$(BUILD)/reports/6_final.png: $(BUILD)/6_final.odb flow/picture.tcl
-	PICTURE_DB=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/picture.tcl \
-	    > $(LOGS)/6_final_picture.log 2>&1
+# ============================================================================
+# Views of a final database
+# ============================================================================
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream_gds.py
-	$(TIME) klayout -zz -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ \
-	    -rm flow/stream_gds.py 2>&1 | tee $(LOGS)/6_final_gds.log
+# The rules take the flow folder as their argument, so that a release and an
+# ECO built on it each get their own views and hand-off set.
+define final_views
+$(1)/reports/6_final.png: $(1)/6_final.odb flow/picture.tcl
+	PICTURE_DB=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_init -gui flow/picture.tcl \
+	    > $(1)/logs/6_final_picture.log 2>&1
+
+$(1)/6_final.gds: $(1)/6_final.odb flow/stream_gds.py
+	$$(TIME) klayout -zz -rd def_file=$(1)/6_final.def -rd gds_file=$$@ \
+	    -rm flow/stream_gds.py 2>&1 | tee $(1)/logs/6_final_gds.log
 
 # One session a corner for parasitics and timing views, since a view written
 # with several corners loaded takes the slow corner's clock-to-output.
-$(BUILD)/6_final_%.spef: $(BUILD)/6_final.odb flow/extract.tcl $(LOAD)
-	VIEW_CORNER=$* $(call run_tcl,flow/extract.tcl,6_final_$*_spef)
+$(1)/6_final_%.spef: $(1)/6_final.odb flow/extract.tcl $$(LOAD)
+	VIEW_CORNER=$$* $$(call run_tcl,flow/extract.tcl,6_final_$$*_spef)
 
-$(BUILD)/6_final_%.lib: $(BUILD)/6_final_%.spef flow/timing_view.tcl constraints/trv_tile_views.sdc $(SDC) $(LOAD)
-	VIEW_CORNER=$* $(call run_tcl,flow/timing_view.tcl,6_final_$*_lib)
+$(1)/6_final_%.lib: $(1)/6_final_%.spef flow/timing_view.tcl constraints/trv_tile_views.sdc $$(SDC) $$(LOAD)
+	VIEW_CORNER=$$* $$(call run_tcl,flow/timing_view.tcl,6_final_$$*_lib)
 
-$(BUILD)/6_final.lef: $(BUILD)/6_final.odb flow/abstract.tcl $(LOAD)
-	$(call run_tcl,flow/abstract.tcl,6_final_lef)
+$(1)/6_final.lef: $(1)/6_final.odb flow/abstract.tcl $$(LOAD)
+	$$(call run_tcl,flow/abstract.tcl,6_final_lef)
 
 # The flow's own drop analysis, fed at sign-off's bump points
-$(BUILD)/reports/6_final_ir.txt: $(BUILD)/6_final_tt.spef flow/ir_drop.py signoff/trv_tile.toml $(LOAD)
-	VIEW_CORNER=tt $(call run_python,flow/ir_drop.py $(BUILD),6_final_ir)
+$(1)/reports/6_final_ir.txt: $(1)/6_final_tt.spef flow/ir_drop.py signoff/trv_tile.toml $$(LOAD)
+	VIEW_CORNER=tt $$(call run_python,flow/ir_drop.py $(1),6_final_ir)
+
+$(1)/6_final.v: $(1)/6_final.odb
+
+$(1)/handoff/stamp: $(1)/6_final.gds $(1)/6_final.lef $(1)/6_final.v \
+                    $$(foreach corner,$$(CORNERS),$(1)/6_final_$$(corner).lib $(1)/6_final_$$(corner).spef) \
+                    constraints/trv_tile_func.sdc constraints/trv_tile_shift.sdc
+	@mkdir -p $(1)/handoff
+	cp $(1)/6_final.gds $(1)/handoff/$$(DESIGN).gds
+	cp $(1)/6_final.lef $(1)/handoff/$$(DESIGN).lef
+	cp $(1)/6_final.v $(1)/handoff/$$(DESIGN).v
+	$$(foreach corner,$$(CORNERS),cp $(1)/6_final_$$(corner).lib $(1)/handoff/$$(DESIGN)_$$(corner).lib;)
+	$$(foreach corner,$$(CORNERS),cp $(1)/6_final_$$(corner).spef $(1)/handoff/$$(DESIGN)_$$(corner).spef;)
+	cp constraints/trv_tile_func.sdc constraints/trv_tile_shift.sdc $(1)/handoff/
+	cp $(1)/reports/6_final_slices.txt $(1)/handoff/$$(DESIGN)_slices.txt
+	cd $(1)/handoff && sha256sum $$$$(ls | grep -v '^stamp$$$$') > stamp
+	@ls -l $(1)/handoff
+endef
+
+$(eval $(call final_views,$(BUILD)))
 
 # ============================================================================
-# Hand-off views
+# ECO 1: reset handshake of the register crossing
 # ============================================================================
 
-VIEWS := $(BUILD)/6_final.gds $(BUILD)/6_final.lef $(BUILD)/6_final.v \
-         $(foreach corner,$(CORNERS),$(BUILD)/6_final_$(corner).lib $(BUILD)/6_final_$(corner).spef)
+# Release 1.0 stays as it is. The ECO patches a copy of its RTL and testbench,
+# synthesizes the copy, and edits the routed 1.0 database.
+ECO         := build/$(DESIGN)_eco1
+ECO_SOURCE  := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL     := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_TB      := tb/trv_tile_tb.sv $(wildcard tb/models/*.v) $(wildcard tb/unit/*)
 
-$(BUILD)/6_final.v: $(BUILD)/6_final.odb
+$(ECO)/%: private FLOW_DIR := $(ECO)
 
-$(HANDOFF)/stamp: $(VIEWS) constraints/trv_tile_func.sdc constraints/trv_tile_shift.sdc
-	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/6_final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(BUILD)/6_final.lef $(HANDOFF)/$(DESIGN).lef
-	cp $(BUILD)/6_final.v $(HANDOFF)/$(DESIGN).v
-	$(foreach corner,$(CORNERS),cp $(BUILD)/6_final_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).lib;)
-	$(foreach corner,$(CORNERS),cp $(BUILD)/6_final_$(corner).spef $(HANDOFF)/$(DESIGN)_$(corner).spef;)
-	cp constraints/trv_tile_func.sdc constraints/trv_tile_shift.sdc $(HANDOFF)/
-	cp $(BUILD)/reports/6_final_slices.txt $(HANDOFF)/$(DESIGN)_slices.txt
-	cd $(HANDOFF) && sha256sum $$(ls | grep -v '^stamp$$') > stamp
-	@ls -l $(HANDOFF)
+.PHONY: eco eco-source eco-synth eco-views
+
+eco-source: $(ECO_SOURCE)/design.json
+eco-synth:  $(ECO)/1_synth.v
+eco:        $(ECO)/6_final.odb $(ECO)/6_final.gds $(ECO)/reports/6_final.png
+eco-views:  $(ECO)/handoff/stamp
+
+# patched copy and its design file
+$(eval $(call stamp,0_source,$(RTL_FILES) $(ECO_TB) design.json $(ECO_PATCHES),,$(ECO)))
+$(ECO_SOURCE)/design.json: $(ECO)/stamps/0_source.sha256
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	$(foreach patch,$(ECO_PATCHES),patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $(patch);)
+	python3 -c 'import json, sys; folder = sys.argv[1]; design = json.load(open("design.json")); \
+	    design["files"] = [folder + "/" + name for name in design["files"]]; \
+	    design["bench"]["files"] = [folder + "/" + name for name in design["bench"]["files"]]; \
+	    json.dump(design, open(folder + "/design.json", "w"), indent=2)' $(ECO_SOURCE)
+
+$(ECO_RTL): $(ECO_SOURCE)/design.json
+
+$(eval $(call stamp,1_synth,$(ECO_RTL) flow/synth.tcl $(SETTINGS),$(ECO_RTL),$(ECO)))
+$(ECO)/1_synth.v: $(ECO)/stamps/1_synth.sha256
+	RTL_FILES="$(ECO_RTL)" BUILD_DIR=$(ECO) $(TIME) $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(ECO)/logs/1_synth.log | tail -n 1
+	@cat $(ECO)/reports/synth_units.txt
+
+$(eval $(call final_views,$(ECO)))
 
 # ============================================================================
 # Checks
@@ -272,18 +322,22 @@ clean-flow:
 # Continuous integration
 # ============================================================================
 
-# Function checks on the RTL, then the flow through global placement, its
-# early sign-off and the floorplan check with its fault input. Synthesis and
-# placement run beside the function checks, since neither reads the other.
-ci:
+# Function checks on the RTL and on the ECO's patched copy, then the flow
+# through global placement, its early sign-off and the floorplan check with
+# its fault input. Synthesis and placement run beside the function checks,
+# since neither reads the other.
+ci: eco-source
 	python3 -m unittest discover -s model
 	tb/unit/run_box.sh
 	tb/unit/run_ctrl.sh
+	tb/unit/run_ctrl.sh $(ECO_SOURCE)/rtl build/ctrl_eco1/obj
 	@mkdir -p build/ci
 	$(MAKE) gpl > build/ci/gpl.log 2>&1 & place=$$!; \
 	status=0; \
 	signoff run signoff/trv_tile.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out build/ci/function || status=1; \
+	signoff run signoff/trv_tile_eco1.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	    --out build/ci/eco1_function || status=1; \
 	wait $$place || { tail -n 40 build/ci/gpl.log; status=1; }; \
 	exit $$status
 	signoff run signoff/trv_tile.toml --early $(BUILD)/3_1_gpl.odb -j $(THREADS) --out build/ci/early

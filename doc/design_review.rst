@@ -179,13 +179,14 @@ or run that now covers each.
    C5   moderate  The router cannot route only the nets that   Repair after routing routes the block again     run R11 record, Table 3
                   a repair changed; kept wires block the new   from its guides, and runs only on a miss.
                   cells' pins.
-   C6   serious   A CTRL write whose address phase comes just  Not fixed, since the RTL is frozen. The stale   ``tb/run_bench.sh mainreset`` fails for 32
-                  after ``rst_n`` falls can be applied two     request arrives at most 8.56 ns after ``rst``   of seeds 0 to 199 (listed miss)
-                  ``clk`` cycles after an 8-cycle reset ends,  rises, so a minimum ``rst_n`` width of 10
-                  though answered with ERROR. The request      ``clk`` cycles avoids it (0 of 200 seeds fail
-                  rises during the reset but reaches ``clk``   in a bench copy). Holding the arm flip-flop
-                  only after it, when the request synchronizer clear for three cycles after ``rst`` falls
-                  and one reset synchronizer capture late.     keeps 8 cycles (0 of 200 in an RTL copy).
+   C6   serious   A CTRL write whose address phase comes just  Release 1.0: not fixed, since the RTL was       ``tb/run_bench.sh mainreset`` fails for 32
+                  after ``rst_n`` falls can be applied two     frozen. Release 1.1: ECO 1, the reset           of seeds 0 to 199 on 1.0 (listed miss of
+                  ``clk`` cycles after an 8-cycle reset ends,  handshake of datasheet section 10.2 (Table 6).  1.0); runs ``test=resetrace`` and
+                  though answered with ERROR. The request      The stale request arrives at most 8.56 ns       ``test=mainreset`` (ECO bench) fail on 1.0
+                  rises during the reset but reaches ``clk``   after ``rst`` rises in 1.0, and with ideal      and pass on 1.1; ECO extra bench runs;
+                  only after it, when the request synchronizer synchronizers it is taken once ``hclk`` is      run R14 record
+                  and one reset synchronizer capture late.     slower than 3.15 ns a period. Its acknowledge
+                                                               also completes the next access.
    C7   minor     A wire buffer that placement repair put on   The restitch walks through buffers.             run R11, ``4_2_chains`` stage
                   a shift net ended the chain walk early, and
                   the first attempt of R11 stopped.
@@ -193,4 +194,56 @@ or run that now covers each.
                   column can end over the slew limit that      every standard-cell pin within 5% of its slew   ``electrical`` on R12
                   placement met with its margin (R11: 321.8 ps limit by a stronger equivalent cell, and the Vt
                   against 320 ps behind a BUFx3).              swaps work to the same margin.
+   ==== ========= ============================================ =============================================== ==========================================
+
+6 ECO 1 Review
+==============
+
+The reset handshake of ECO 1 (datasheet section 10.2) changes the register
+crossing's protocol, so it was reviewed before its RTL was written. Each of
+two reviews saw only the datasheet's clock, reset and crossing sections and
+the proposed change, worked concrete cases edge by edge with both capture
+outcomes at every synchronizer, and searched with an event model of both
+clocks. The first review found E1 to E4 in the proposal, and the second
+found E5 and E6 in the change as revised for them. Table 6 lists the
+findings.
+
+.. table:: Table 6. Findings of the ECO 1 review
+
+   ==== ========= ============================================ =============================================== ==========================================
+   ID   Severity  Failing case                                 Fix                                             Covered by
+   ==== ========= ============================================ =============================================== ==========================================
+   E1   serious   A fabric reset of minimum width that ends    ``reset_confirm`` has no reset and follows the  run ``test=resetpairs`` (``hresetn``
+                  as a main reset ends cleared the             slave's view at every edge. The fabric reset    inside ``rst_n``, overlapping in both
+                  confirmation, whose low the ``clk`` side     holds the request low anyway.                   orders), ECO extra bench
+                  took for the slave having seen the reset
+                  end. A second main reset then ended on a
+                  stale confirmation, a read answered with
+                  ERROR was taken, and each later access
+                  completed on the previous acknowledge.
+   E2   moderate  With a second main reset right after a       The slave also sees ``rst`` through             run ``test=resetpairs``, which requires
+                  handshake, the slave saw the reset 15.6 ns   ``reset_to_bus``, so it sees every main reset   ERROR from 6.8 ns after ``rst`` rises and
+                  after ``rst`` rose (6.8 ns stated) and       within 6.8 ns, and the datasheet gives the      none after the stated bounds (two resets
+                  answered ERROR 21.9 ns after ``rst`` fell    bound for resets back to back.                  1, 4 and 12 cycles apart)
+                  (15.0 ns stated).
+   E3   minor     The synchronizer rule as first worded        Datasheet section 10.2 states it with D         bench synchronizer model (889 ps)
+                  allowed capture one period later than the    including the first stage's setup time.
+                  stated times assume.
+   E4   minor     A write taken at the edge where ``rst``      Datasheet section 10.1 says that an access      run ``test=mainreset`` (an ERROR write
+                  rises is applied and then cleared by the     ending with OKAY or ERROR just before the       leaves CTRL at its reset value)
+                  reset, and can end with ERROR because        reset is seen may have been applied and is
+                  ``hclk`` misses its one-cycle acknowledge    undone by the reset.
+                  (also in 1.0).
+   E5   serious   With ``reset_to_bus`` as the only view, a    The confirmation refers to ``crossing_reset``   run ``test=resetpairs`` (two resets 1 and
+                  short second reset whose ``crossing_reset``  alone, through ``crossing_reset_sync``, and    4 cycles apart, the second of minimum
+                  waited in ``reset_owed`` let the view fall   ``crossing_reset`` is a four-phase request of   width), ECO extra bench with lengthened
+                  and rise again. The ``clk`` side ended the   its own. ``reset_to_bus`` only starts the       ``hclk`` cycles
+                  handshake on the confirmation of ``rst``, a  slave's ERROR answers early.
+                  write answered with ERROR was applied, and
+                  reads returned other accesses' data.
+   E6   minor     In a four-state simulation from unknown      None in the RTL, since no reset of one          listed in the README; four-state check
+                  values, the handshake loop (``crossing_      handshake flip-flop keeps the handshake         on the ECO netlists (control outputs are
+                  reset``, its synchronizers and ``reset_      correct. Hardware leaves any start state        known with the bus idle)
+                  confirm``) keeps X, so an access after       (100,000 random starts in the review model).
+                  power-up cannot be simulated with X.
    ==== ========= ============================================ =============================================== ==========================================

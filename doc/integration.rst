@@ -310,6 +310,10 @@ Table 15. Table 9 gives the rules that the neighbours must keep.
    ======================= ===========================================================
    reset source            ``rst_n`` stays low for at least 8 ``clk`` cycles and
                            ``hresetn`` for at least 4 ``hclk`` cycles.
+   clocks                  ``hclk`` runs during and after a main-domain reset.
+                           Until it has run the register crossing's reset
+                           handshake, accesses end with ERROR (datasheet section
+                           10.2). The traversal does not wait for it.
    AHB-Lite master         The master is reset by ``hresetn`` through its own
                            synchronizer and starts no transfer before the slave
                            leaves reset, two ``hclk`` edges after ``hresetn``

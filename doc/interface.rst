@@ -203,7 +203,8 @@ These accesses get ERROR:
 - a read of CMD,
 - a write to STATUS, a counter or ID,
 - any access, ID included, while the main domain is in reset as seen
-  through the synchronizer in ``hclk``,
+  through the synchronizer in ``hclk``, which lasts until the reset
+  handshake ends,
 - a BASE write while ENABLE is 1 or BUSY is 1.
 
 3.3 Bus resets
@@ -294,22 +295,28 @@ in the tile.
                                        ``ahb_hready``. The next access then waits for the
                                        previous acknowledge to fall. Accesses are applied
                                        one at a time in bus order.
-   13   AHB access while the main      ERROR with no effect, ID included. An access that
-        domain is in reset             waits on a handshake when the reset is seen ends
-                                       with ERROR. A write applied just before the reset
-                                       is undone by it.
+   13   AHB access while the main      ERROR with no effect, ID included, from at most
+        domain is in reset             6.8 ns after ``rst`` rises until the reset
+                                       handshake ends (datasheet section 10.2). An access
+                                       that waits on a handshake when the reset is seen
+                                       ends with ERROR. An access applied just before the
+                                       reset is seen, whether it ends with OKAY or ERROR,
+                                       is undone by the reset.
    14   ``rst_n`` alone, transfer or   The main domain leaves reset at the second ``clk``
         access in the first cycle      edge after ``rst_n`` rises. In its first cycle
         after it                       ``ray_in_ready`` is low until ENABLE is written,
                                        ``node_rsp_ready`` is high and a response is taken
                                        and dropped, the tile's valids are low, and a hit
                                        return is taken, dropped and counted. Accesses get
-                                       ERROR until the end of the reset reaches ``hclk``
-                                       two ``hclk`` edges later, then are applied.
+                                       ERROR until the reset handshake ends, at most
+                                       15.9 ns after ``rst`` falls with ``rst_n`` at its
+                                       minimum, or 26.9 ns after a reset that came before
+                                       the previous handshake ended, then are applied.
    15   ``hresetn`` alone, access in   The first access is applied with the usual wait
-        the first cycle after it       states. The main side waits to see the request
-                                       low after the reset, and it does so before a new
-                                       request can reach it. The ``clk`` ports are not
+        the first cycle after it       states. The main side takes requests again one
+                                       cycle after it sees the reset end, and every
+                                       request that it sees then is a new one. The
+                                       ``clk`` ports are not
                                        affected at any time. A write that was waiting
                                        when ``hresetn`` fell is applied once or not at
                                        all.

@@ -688,7 +688,9 @@ with the tile disabled and idle.
 
 Both resets may be asserted asynchronously. Each is synchronized by two
 flip-flops in its own domain. Every control flip-flop has a synchronous
-reset, while data registers and the synchronizers have none. ``rst_n`` must
+reset, while data registers and the synchronizers have none. The flip-flops
+of the reset handshake (section 10.2) have none either, since their next
+state follows the synchronized resets. ``rst_n`` must
 stay low for at least 8 ``clk`` cycles and ``hresetn`` for at least 4
 ``hclk`` cycles. Table 15 gives what a reset of one domain alone does.
 
@@ -701,16 +703,18 @@ stay low for at least 8 ``clk`` cycles and ``hresetn`` for at least 4
    CTRL, BASE, counters             reset to 0                          unchanged
    ray, node and hit ports          ready low, hits dropped             unchanged
    ``leaf_valid``, done valid       low                                 unchanged
-   AHB slave                        ERROR on every access               reset, ``ahb_hreadyout`` high
+   AHB slave                        ERROR on every access until the     reset, ``ahb_hreadyout`` high
+                                    reset handshake ends
    access waiting on a handshake    ends with ERROR                     abandoned
    ================================ =================================== =====================================
 
 A register write is applied whole or not at all. A write that is waiting
 when ``hresetn`` is asserted may still be applied once. A write is never
 applied twice, and no write is applied that the bus did not make. The
-slave sees a reset of the main domain about three ``hclk`` cycles after
-``rst_n`` falls, so a write that ends with OKAY in that time may have been
-applied just before the reset and then cleared by it.
+slave sees a reset of the main domain at most 6.8 ns after ``rst`` rises,
+within about five ``hclk`` cycles of ``rst_n`` falling. An access that ends
+with OKAY or with ERROR in that time may have been applied just before the
+reset, which then clears its effect.
 
 The slave leaves reset two ``hclk`` edges after ``hresetn`` rises. The bus
 master is on the same reset through its own synchronizer and must not start
@@ -730,9 +734,97 @@ acknowledge is seen, and the acknowledge falls when the falling request is
 seen.
 
 Each end also resets when the other domain is in reset, as seen through its
-own synchronizer. After a reset, the ``clk`` side does not act until it has
-seen the request low, so a request left high from before the reset is never
-taken as new.
+own synchronizer. Every crossing path has a maximum delay D of 889 ps in the
+SDC, which includes the first stage's setup time. A change launched at
+time t is taken by a synchronizer's first stage at the first edge after
+t + D at the latest, or at an earlier edge that it meets. The output
+follows one edge later, so it changes between one period and two periods
+plus D after t. Values pass in the order in which they were launched, and a
+pulse shorter than a period can be lost.
+
+Reset handshake. A request that the slave raised before it saw a main reset
+must never be taken after that reset. The ``clk`` side therefore holds the
+crossing in reset after ``rst`` until the slave has confirmed the reset with
+its request low. Table 15a lists the flip-flops that do this.
+
+.. table:: Table 15a. Reset handshake
+
+   ======================= ====== ============================================================
+   Flip-flop               Clock  Next state
+   ======================= ====== ============================================================
+   ``reset_to_bus``        clk    ``rst`` or ``crossing_reset``, which the slave sees through
+                                  ``main_reset_to_bus_sync`` as the start of a main reset
+   ``crossing_reset``      clk    rises where ``rst`` or ``reset_owed`` is high and
+                                  ``reset_confirm`` is seen low, falls where ``rst`` is low
+                                  and ``reset_confirm`` is seen high
+   ``reset_owed``          clk    set while ``rst`` is high, cleared where ``rst`` is low and
+                                  ``crossing_reset`` is high
+   ``armed``               clk    none of ``rst``, ``crossing_reset``, ``reset_owed`` and the
+                                  fabric reset as seen on ``clk``; a request is taken only
+                                  while it is high
+   ``reset_confirm``       hclk   ``crossing_reset`` seen through ``crossing_reset_sync`` and
+                                  the request low, at every edge
+   ======================= ====== ============================================================
+
+While the slave sees ``reset_to_bus`` or ``crossing_reset`` high, it
+answers every access with ERROR, raises no request, and ends an access that
+waits on the handshake with ERROR and a falling request. ``crossing_reset``
+is a four-phase request of its own, which rises only while the confirmation
+is seen low and falls only while it is seen high. The confirmation refers to
+it alone, because ``reset_to_bus`` falls with a short ``rst`` before an owed
+``crossing_reset`` has risen. ``reset_confirm`` reaches ``clk`` through
+``reset_confirm_sync``. A main reset that comes while the confirmation of
+the previous one is still seen on ``clk`` waits in ``reset_owed``, because
+the slave may not yet have seen the previous reset end. The fabric reset
+does not clear ``reset_confirm``, so that its low cannot stand for the slave
+having seen a main reset end. The request is held low by the fabric reset
+anyway.
+
+No stale request is taken, for these reasons. A low ``reset_confirm`` is
+launched only where the slave sees ``crossing_reset`` low, or sees its own
+request high, which it raised with ``crossing_reset`` seen low. After the
+confirmation that ended one handshake, the next high confirmation therefore
+follows the slave's view of the next rise of ``crossing_reset``, and every
+request raised before it is already low. When ``crossing_reset`` falls at ``clk`` edge c, the
+confirmation seen there was launched at an ``hclk`` edge h no later than
+c - Tc. ``armed`` rises one cycle later, so the first take is at c + 2 Tc,
+on a request sample whose first stage was clocked at c or later. That
+sample shows the request as launched at c - D = c - Tc or later, which is
+after h. The argument uses only the order in which each synchronizer passes
+values and D being no longer than Tc, so it holds for either capture outcome
+at every stage and for any phase and ratio of the two clocks.
+
+After a fabric reset the ``clk`` side takes requests again one cycle after
+the reset is seen to end. The slave lowered its request at the first
+``hclk`` edge of its reset, at least two ``hclk`` periods before the reset
+ended (``hresetn`` low for at least 4 cycles), so every request seen after
+that is a new one.
+
+With Tc = 0.889 ns, Th = 2.5 ns and D = 0.889 ns, the handshake takes at
+most:
+
+- 4 Tc + 4 Th + 2 D = 15.3 ns from ``rst`` rising to ``crossing_reset``
+  falling, for a reset that comes alone,
+- Tc + 2 Th + D = 6.8 ns more until the slave sees the end of the reset.
+  With ``rst_n`` at its minimum of 8 cycles, the slave answers ERROR until
+  at most 15.9 ns (6.4 ``hclk`` periods) after ``rst`` falls. For a reset
+  long enough that the confirmation arrives before ``rst`` falls (``rst_n``
+  low for about 17 cycles or more), it is at most 2 Tc + 2 Th + D = 7.7 ns,
+- 9 Th + 5 D = 26.9 ns (10.8 ``hclk`` periods) after ``rst`` falls, for a
+  reset that comes before the slave has seen the previous handshake end.
+  ``crossing_reset`` then waits in ``reset_owed`` until the slave has seen
+  the previous end, and the whole handshake runs after that. An access
+  accepted in the gap can still end with ERROR.
+
+The handshake assumes that ``clk`` runs, and that ``hclk`` runs during and
+after a main reset. If ``hclk`` stops, the crossing stays in reset until it
+runs again, while the traversal leaves reset with ``rst``. It also assumes
+the maximum delay D on every crossing path, ``hresetn`` low for at least
+4 ``hclk`` cycles, and a slave that raises a request only with the
+acknowledge seen low. Release 1.0 had no reset handshake, and its slave saw
+``rst`` directly. There a write raised in the last ``hclk`` cycle before the
+slave saw the reset could reach ``clk`` up to 8.56 ns after ``rst`` rose and
+be taken after an 8-cycle reset, although it ended with ERROR.
 
 10.3 Clock gating
 -----------------

@@ -1,0 +1,88 @@
+# ------------------------------------------------------------------------------
+# trv_tile_eco1.toml : sign-off configuration of ECO 1 on release 1.0
+# ------------------------------------------------------------------------------
+
+include  = ["signoff/trv_tile.limits.toml", "signoff/trv_tile_common.toml"]
+name     = "trv_tile_eco1"
+design   = "$build/src/design.json"
+patience = 4
+
+# The ECO folder and the release folder that it starts from, after make
+# signoff.
+[vars]
+build   = "build/trv_tile_eco1"
+release = "build/trv_tile"
+
+[files]
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen from release 1.0
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "$release/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "a functional ECO of the control unit on the routed release 1.0 database"
+
+# ------------------------------------------------------------------------------
+# Reset crossing runs
+# ------------------------------------------------------------------------------
+
+# Sign-off's synchronizer samples exactly at the edge. hclk cycles lengthened
+# by up to 2 D (1.778 ns) stand in for late captures, since each moves an hclk
+# capture and the next hclk launch one crossing delay later. Every period
+# stays at least 2.5 ns. resetrace puts the request at the worst point of
+# datasheet section 10.2, and resetpairs pairs resets of both domains.
+[[extra_bench]]
+top       = "trv_tile_tb"
+files     = ["$build/src/tb/trv_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = [
+    "+test=resetrace",
+    "+test=resetpairs",
+    "+test=resetpairs +hclk_jitter_ns=1.778 +seed=1",
+    "+test=mainreset +hclk_jitter_ns=1.778 +seed=1",
+    "+test=mainreset +hclk_jitter_ns=1.778 +seed=2",
+    "+test=mainreset +hclk_jitter_ns=1.778 +seed=3",
+    "+test=mainreset +hclk_jitter_ns=1.778 +seed=4",
+    "+test=fabricreset +hclk_jitter_ns=1.778 +seed=1",
+    "+test=fabricreset +hclk_jitter_ns=1.778 +seed=2",
+    "+test=fabricreset +hclk_jitter_ns=1.778 +seed=3",
+]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "hresetn"]
+modes  = ["func"]
+reason = "both resets are asserted asynchronously and synchronized in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.request", "u_ctrl.acknowledge", "u_ctrl.reset_confirm"]
+modes  = ["func"]
+reason = "four-phase register handshake and the reset confirmation, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ctrl.bus_reset_sync.hold_stage", "u_ctrl.crossing_reset"]
+modes  = ["func"]
+reason = "each side also resets while the other domain is in reset, through a synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.held_index", "u_ctrl.held_write", "u_ctrl.held_wdata"]
+modes  = ["func"]
+reason = "loaded by the hclk side before the request rises and held until the acknowledge is seen, taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.held_rdata", "u_ctrl.held_error"]
+modes  = ["func"]
+reason = "loaded by the clk side with the rising acknowledge and held until the request falls, taken on the synchronized acknowledge"
