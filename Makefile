@@ -268,6 +268,32 @@ $(ECO)/1_synth.v: $(ECO)/stamps/1_synth.sha256
 	RTL_FILES="$(ECO_RTL)" BUILD_DIR=$(ECO) $(TIME) $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(ECO)/logs/1_synth.log | tail -n 1
 	@cat $(ECO)/reports/synth_units.txt
 
+# Netlist edit from the changed registers' cones, placement of the new cells
+# with every other cell locked, and the nets whose pins changed
+ECO_FROM := $(BUILD)/6_final.odb
+$(eval $(call stamp,7_1_edit,$(ECO_FROM) $(BUILD)/1_synth.v $(ECO)/1_synth.v flow/eco_netlist.py \
+    flow/eco_cells.py flow/eco_place.tcl flow/eco_report.py $(LOAD) $(SDC),,$(ECO)))
+$(ECO)/edit/eco.odb: $(ECO)/stamps/7_1_edit.sha256
+	@mkdir -p $(ECO)/edit
+	$(call run_python,flow/eco_netlist.py $(ECO_FROM) $(BUILD)/1_synth.v $(ECO)/1_synth.v $(ECO)/edit,7_1_netlist)
+	ECO_DIR=$(ECO)/edit $(call run_tcl,flow/eco_place.tcl,7_1_place)
+	$(call run_python,flow/eco_report.py $(ECO_FROM) $(ECO)/edit,7_1_report)
+	$(call run_python,flow/eco_check.py $(ECO)/edit/eco.odb $(ECO)/1_synth.v $(ECO)/edit/check,7_1_check)
+	cp $(ECO)/edit/eco_scan_chains.txt $(ECO)/reports/scan_chains.txt
+
+# Only the listed nets are routed, and every other wire is kept
+$(eval $(call stamp,7_2_route,$(ECO)/edit/eco.odb flow/eco_route.tcl $(wildcard flow/eco_route_*) $(LOAD) $(SDC),,$(ECO)))
+$(ECO)/route/eco_route.odb: $(ECO)/stamps/7_2_route.sha256
+	ECO_DB=$(ECO)/edit/eco.odb ECO_NETS=$(ECO)/edit/eco_nets.txt ECO_DIR=$(ECO)/route \
+	    $(call run_tcl,flow/eco_route.tcl,7_2_route)
+
+$(eval $(call stamp,6_final,$(ECO)/route/eco_route.odb flow/eco_finish.tcl flow/eco_fillers.py $(LOAD),,$(ECO)))
+$(ECO)/6_final.odb: $(ECO)/stamps/6_final.sha256
+	$(call run_python,flow/eco_fillers.py $(ECO_FROM) $(ECO)/route/eco_route.odb $(ECO)/edit/fillers.txt,6_final_fillers)
+	$(call run_tcl,flow/eco_finish.tcl,6_final)
+
+$(ECO)/6_final.def $(ECO)/6_final.v: $(ECO)/6_final.odb
+
 $(eval $(call final_views,$(ECO)))
 
 # ============================================================================
@@ -299,20 +325,35 @@ model:
 bench:
 	signoff run signoff/trv_tile.toml --only design,bench --out build/signoff-bench
 
-# Every result from a clean checkout to the hand-off views, then sign-off and
-# the project's own checks side by side. Either one failing fails the target.
-# RECORD=1 writes the run's figures to runs/signoff.csv. RELEASE=1 adds the
-# release bars, under which nothing may be open and the figures are compared
-# with that record, so the two go in runs of their own.
+# Every result from a clean checkout to the hand-off views of release 1.0
+# and of its ECO, then sign-off of both and the project checks on both
+# databases side by side. Any of them failing fails the target. The ECO's
+# folder holds no placement stage of its own, so its checks are those of
+# synthesis and of the final layout. RECORD=1 writes the run's figures to
+# runs/signoff.csv. RELEASE=1 adds the release bars, under which nothing may
+# be open and the figures are compared with that record, so the two go in
+# runs of their own.
+ECO_CHECKS := scan_shift_final four_state_synth four_state_final idle_power_final \
+              slvt_share_final slices_final outline_final
+SIGNOFF_FLAGS = $(if $(RELEASE),--release,$(if $(RECORD),--record))
+
+$(ECO)/2_floorplan.odb: $(BUILD)/2_floorplan.odb
+	ln -sfn $(abspath $<) $@
+
 signoff:
 	$(MAKE) synth floorplan place cts route final views
+	$(MAKE) eco eco-views $(ECO)/2_floorplan.odb
 	@mkdir -p build/checks
 	scripts/project_checks.sh $(BUILD) > build/checks/summary.txt 2>&1 & checks=$$!; \
+	scripts/project_checks.sh $(ECO) $(ECO_CHECKS) > build/checks/summary_eco1.txt 2>&1 & eco_checks=$$!; \
 	status=0; \
 	signoff run signoff/trv_tile.toml -D build=$(BUILD) --out build/signoff/full -j $(THREADS) \
-	    $(if $(RELEASE),--release,$(if $(RECORD),--record)) || status=1; \
+	    $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/trv_tile_eco1.toml -D build=$(ECO) -D release=$(BUILD) --out build/signoff/eco1 \
+	    -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$checks || status=1; \
-	cat build/checks/summary.txt; \
+	wait $$eco_checks || status=1; \
+	cat build/checks/summary.txt build/checks/summary_eco1.txt; \
 	exit $$status
 
 clean-flow:

@@ -213,9 +213,9 @@ findings.
    ==== ========= ============================================ =============================================== ==========================================
    ID   Severity  Failing case                                 Fix                                             Covered by
    ==== ========= ============================================ =============================================== ==========================================
-   E1   serious   A fabric reset of minimum width that ends    ``reset_confirm`` has no reset and follows the  run ``test=resetpairs`` (``hresetn``
-                  as a main reset ends cleared the             slave's view at every edge. The fabric reset    inside ``rst_n``, overlapping in both
-                  confirmation, whose low the ``clk`` side     holds the request low anyway.                   orders), ECO extra bench
+   E1   serious   A fabric reset of minimum width that ends    ``reset_confirm`` has no reset and follows the  run ``test=resetowed`` (fails on the
+                  as a main reset ends cleared the             slave's view at every edge. The fabric reset    first revision, with one ``clk`` cycle
+                  confirmation, whose low the ``clk`` side     holds the request low anyway.                   lengthened), ECO extra bench
                   took for the slave having seen the reset
                   end. A second main reset then ended on a
                   stale confirmation, a read answered with
@@ -234,16 +234,16 @@ findings.
                   reset, and can end with ERROR because        reset is seen may have been applied and is
                   ``hclk`` misses its one-cycle acknowledge    undone by the reset.
                   (also in 1.0).
-   E5   serious   With ``reset_to_bus`` as the only view, a    The confirmation refers to ``crossing_reset``   run ``test=resetpairs`` (two resets 1 and
-                  short second reset whose ``crossing_reset``  alone, through ``crossing_reset_sync``, and    4 cycles apart, the second of minimum
-                  waited in ``reset_owed`` let the view fall   ``crossing_reset`` is a four-phase request of   width), ECO extra bench with lengthened
-                  and rise again. The ``clk`` side ended the   its own. ``reset_to_bus`` only starts the       ``hclk`` cycles
+   E5   serious   With ``reset_to_bus`` as the only view, a    The confirmation refers to ``crossing_reset``   run ``test=resetowed`` (fails on the
+                  short second reset whose ``crossing_reset``  alone, through ``crossing_reset_sync``, and    second revision, 14 of seeds 0 to 49
+                  waited in ``reset_owed`` let the view fall   ``crossing_reset`` is a four-phase request of   with the bench's synchronizer model),
+                  and rise again. The ``clk`` side ended the   its own. ``reset_to_bus`` only starts the       ECO extra bench
                   handshake on the confirmation of ``rst``, a  slave's ERROR answers early.
                   write answered with ERROR was applied, and
                   reads returned other accesses' data.
    E6   minor     In a four-state simulation from unknown      None in the RTL, since no reset of one          listed in the README; four-state check
                   values, the handshake loop (``crossing_      handshake flip-flop keeps the handshake         on the ECO netlists (control outputs are
                   reset``, its synchronizers and ``reset_      correct. Hardware leaves any start state        known with the bus idle)
-                  confirm``) keeps X, so an access after       (100,000 random starts in the review model).
-                  power-up cannot be simulated with X.
+                  confirm``) keeps X until the first access,   (100,000 random starts in the review model).
+                  which the slave then takes on an X decode.   Datasheet section 10.1 says so.
    ==== ========= ============================================ =============================================== ==========================================

@@ -226,22 +226,25 @@ at 100 MHz (shift SDC), with the port budgets of Table 2. A pattern load
 takes as many shift cycles as the longest chain. In functional mode the
 chain ends carry functional data with the budgets of Table 2.
 
-Table 6 gives the chains.
+Table 6 gives the chains. ECO 1 of release 1.1 put its eight new
+flip-flops into chains 0, 1 and 7, each next to a control-unit flip-flop of
+its clock (run R14).
 
-.. table:: Table 6. Scan chains, runs R9 to R12
+.. table:: Table 6. Scan chains, runs R9 to R12 (1.0) and R14 (1.1)
 
-   ====== ====== =========== ================ ================
-   Chain  Clock  Flip-flops  Input            Output
-   ====== ====== =========== ================ ================
-   0      clk    1,661       ``scan_in[0]``   ``scan_out[0]``
-   1      clk    1,661       ``scan_in[1]``   ``scan_out[1]``
-   2      clk    1,661       ``scan_in[2]``   ``scan_out[2]``
-   3      clk    1,661       ``scan_in[3]``   ``scan_out[3]``
-   4      clk    1,661       ``scan_in[4]``   ``scan_out[4]``
-   5      clk    1,661       ``scan_in[5]``   ``scan_out[5]``
-   6      clk    1,658       ``scan_in[6]``   ``scan_out[6]``
-   7      hclk   74          ``scan_in[7]``   ``scan_out[7]``
-   ====== ====== =========== ================ ================
+   ====== ====== ============= ============= ================ ================
+   Chain  Clock  Flip-flops    Flip-flops    Input            Output
+                 1.0           1.1
+   ====== ====== ============= ============= ================ ================
+   0      clk    1,661         1,662         ``scan_in[0]``   ``scan_out[0]``
+   1      clk    1,661         1,665         ``scan_in[1]``   ``scan_out[1]``
+   2      clk    1,661         1,661         ``scan_in[2]``   ``scan_out[2]``
+   3      clk    1,661         1,661         ``scan_in[3]``   ``scan_out[3]``
+   4      clk    1,661         1,661         ``scan_in[4]``   ``scan_out[4]``
+   5      clk    1,661         1,661         ``scan_in[5]``   ``scan_out[5]``
+   6      clk    1,658         1,658         ``scan_in[6]``   ``scan_out[6]``
+   7      hclk   74            77            ``scan_in[7]``   ``scan_out[7]``
+   ====== ====== ============= ============= ================ ================
 
 Neither mode times a change of ``scan_en``, since both hold it constant, so
 it should change only while the clocks run at the shift rate or are

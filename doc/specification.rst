@@ -358,9 +358,11 @@ register file 64 of its 128 words.
 The estimate is not met at 64 slots. Table 11 gives the planned and the
 synthesized cells of each unit in run R9, which is the synthesis of the flow
 of commit 1146b3a on the RTL of commit eaf9b76 (the frozen netlist). The
-design has 56,566 cells, 13% over the estimate. The top level holds the six
-macros, the nine root gates of section 10.3, their enable flip-flop with its
-OR and inverter, and two tie cells.
+design has 56,566 cells with the six macros, 13% over the estimate, and
+56,560 standard cells, the count that sign-off reports. The top level holds
+the six macros, the nine root gates of section 10.3, their enable flip-flop
+with its OR and inverter, and two tie cells. Release 1.1 adds 77 cells and
+removes 51 in ``u_ctrl`` (section 10.2).
 
 .. table:: Table 11. Cells per unit, run R9 synthesis
 
@@ -689,8 +691,11 @@ with the tile disabled and idle.
 Both resets may be asserted asynchronously. Each is synchronized by two
 flip-flops in its own domain. Every control flip-flop has a synchronous
 reset, while data registers and the synchronizers have none. The flip-flops
-of the reset handshake (section 10.2) have none either, since their next
-state follows the synchronized resets. ``rst_n`` must
+of the reset handshake (section 10.2) have none either, since a reset of
+any one of them would break the handshake. They reach a correct state from
+any start, but in a four-state simulation from unknown values
+``crossing_reset`` and ``reset_confirm`` stay unknown until the first
+access. ``rst_n`` must
 stay low for at least 8 ``clk`` cycles and ``hresetn`` for at least 4
 ``hclk`` cycles. Table 15 gives what a reset of one domain alone does.
 

@@ -21,7 +21,24 @@ diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
 diff -ruN a/tb/trv_tile_tb.sv b/tb/trv_tile_tb.sv
 --- a/tb/trv_tile_tb.sv
 +++ b/tb/trv_tile_tb.sv
-@@ -85,14 +85,39 @@
+@@ -75,6 +75,9 @@
+   int  clk_high_ps;
+   int  clk_low_ps;
+ 
++  // A test can lengthen one clk cycle by clk_hold, as it can an hclk cycle by hclk_hold below.
++  realtime clk_hold = 0.0;
++
+   initial begin
+     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
+     clk_high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+@@ -82,17 +85,46 @@
+     forever begin
+       #(clk_low_ps / 1000.0) clk = 1'b1;
+       #(clk_high_ps / 1000.0) clk = 1'b0;
++      if (clk_hold > 0.0) begin
++        #(clk_hold);
++        clk_hold = 0.0;
++      end
      end
    end
  
@@ -63,7 +80,7 @@ diff -ruN a/tb/trv_tile_tb.sv b/tb/trv_tile_tb.sv
      end
    end
  
-@@ -2935,6 +2960,12 @@
+@@ -2935,6 +2967,12 @@
        note($sformatf("CTRL write with rst_n low 8 cycles from %0d to 36 clk cycles after it is queued, %0d writes before: %s",
                       -14, writes, outcomes));
      end
@@ -76,7 +93,7 @@ diff -ruN a/tb/trv_tile_tb.sv b/tb/trv_tile_tb.sv
      ctrl_racing = 1'b0;
      set_enable(1'b0);
      tile_setup(moved);
-@@ -3234,6 +3265,383 @@
+@@ -3234,6 +3272,541 @@
      reg_check(RegBase, base_value);
    endtask
  
@@ -457,15 +474,174 @@ diff -ruN a/tb/trv_tile_tb.sv b/tb/trv_tile_tb.sv
 +    finish_pass();
 +  endtask
 +
++  // --------------------------------------------------------------------------
++  // Owed resets
++  // --------------------------------------------------------------------------
++
++  // Holds the next hclk edge until phase after a clk edge, less than one clk period later.
++  task automatic owed_align(input realtime phase);
++    longint period = longint'(clk_low_ps + clk_high_ps);
++    longint clk_edge, now, target;
++    @(posedge clk);
++    clk_edge = now_ps();
++    @(negedge hclk);
++    now    = now_ps();
++    target = clk_edge + longint'($rtoi(phase * 1000.0 + 0.5));
++    while (target < now + 1250) target += period;
++    hclk_hold = real'(target - now - 1250) / 1000.0;
++  endtask
++
++  // rst_n low for 24 cycles and, gap cycles after it rises, for the minimum of 8, with a BASE
++  // write whose address phase is sampled at hclk edge write_at. Edges are counted from the hclk
++  // edge that owed_align places: clk edges for rst_n and for the lengthened clk cycle, hclk edges
++  // for hresetn, the hclk hold and the write. BASE is then written and read until six accesses
++  // get OKAY, each write with its own value, so that a write applied after ERROR or an access
++  // that ends on another's acknowledge shows in a read.
++  task automatic owed_round(input string what, input realtime phase, input int gap, input int fabric_at,
++                            input int stretch_at, input realtime stretch, input int hold_at, input realtime hold,
++                            input int write_at, input int round, inout string outcomes);
++    logic [31:0] base_before = 32'h00D0_0000 | 32'(round << 8);
++    logic [31:0] write_value = base_before | 32'h11;
++    logic [31:0] expected;
++    logic        waited = 1'b0;
++    realtime     sampled_at, released;
++    real         jitter = hclk_jitter_ns;
++    int          index, okay;
++
++    reg_write(RegBase, base_before);
++    hclk_wait(6);
++    hclk_jitter_ns = 0.0;
++    owed_align(phase);
++
++    fork
++      begin : main_resets
++        @(posedge hclk);
++        repeat (3) @(posedge clk);
++        @(negedge clk) rst_n = 1'b0;
++        repeat (24) @(posedge clk);
++        @(negedge clk) rst_n = 1'b1;
++        repeat (gap) @(negedge clk);
++        rst_n = 1'b0;
++        repeat (8) @(posedge clk);
++        @(negedge clk) rst_n = 1'b1;
++        released = $realtime;
++      end
++      begin : clk_stretch
++        @(posedge hclk);
++        if (stretch > 0.0) begin
++          repeat (stretch_at - 1) @(posedge clk);
++          clk_hold = stretch;
++        end
++      end
++      begin : fabric_reset
++        @(posedge hclk);
++        if (fabric_at >= 0) begin
++          repeat (fabric_at) @(posedge hclk);
++          @(negedge hclk) hresetn = 1'b0;
++          repeat (4) @(posedge hclk);
++          @(negedge hclk) hresetn = 1'b1;
++        end
++      end
++      begin : hclk_edges
++        @(posedge hclk);
++        repeat (hold_at - 1) @(posedge hclk);
++        hclk_hold = hold;
++        repeat (write_at - hold_at + 1) @(posedge hclk);
++        sampled_at = $realtime;
++      end
++
++      // accepted when the slave answers the address phase with a wait state
++      begin : write
++        @(posedge hclk);
++        repeat (write_at - 2) @(posedge hclk);
++        @(negedge hclk);
++        ahb_push(1'b1, RegBase, write_value, 3'd2, TransNonseq, 1'b1, 1'b0, 0, index);
++        do begin
++          @(negedge hclk);
++          if (cmd_status[index] == CmdData && !ahb_hreadyout && !ahb_hresp) waited = 1'b1;
++        end while (cmd_status[index] < CmdOkay);
++      end
++    join
++    hclk_jitter_ns = jitter;
++    if (cmd_status[index] != CmdOkay && cmd_status[index] != CmdError)
++      fail($sformatf("%s: the BASE write ended with status %0d", what, cmd_status[index]));
++    if (cmd_start[index] != sampled_at)
++      fail($sformatf("%s: the address phase of the BASE write came at %0.3f ns, not at hclk edge %0d",
++                     what, cmd_start[index], write_at));
++    if (cmd_start[index] < released)
++      fail($sformatf("%s: the address phase of the BASE write came %0.3f ns before rst_n rose", what,
++                     released - cmd_start[index]));
++
++    // the resets cleared BASE
++    expected = 32'h0;
++    if (cmd_status[index] == CmdOkay) expected = write_value;
++    okay = 0;
++    for (int count = 0; okay < 6; count++) begin
++      if (count > 60) fail($sformatf("%s: BASE refused 60 accesses after the resets", what));
++      owed_access(count % 3 == 2, base_before | 32'(count + 32), what, write_value, expected, okay);
++    end
++    clk_wait(40);
++    owed_access(1'b0, 32'h0, what, write_value, expected, okay);
++    if (okay != 7) fail($sformatf("%s: BASE read got ERROR 40 clk cycles after others got OKAY", what));
++    outcomes = {outcomes, cmd_status[index] == CmdOkay ? "O" : waited ? "E" : "e"};
++  endtask
++
++  task automatic owed_access(input logic write, input logic [31:0] data, input string what, input logic [31:0] refused,
++                             inout logic [31:0] expected, inout int okay);
++    int index;
++    ahb_push(write, RegBase, data, 3'd2, TransNonseq, 1'b1, 1'b0, 0, index);
++    ahb_wait_bounded(index, what);
++    if (cmd_status[index] != CmdOkay) return;
++    okay++;
++    if (write) expected = data;
++    else if (cmd_rdata[index] != expected)
++      fail($sformatf("%s: BASE reads %08h, expected %08h%s", what, cmd_rdata[index], expected,
++                     cmd_rdata[index] == refused ? ", the value of the write that got ERROR" : ""));
++  endtask
++
++  task automatic test_resetowed();
++    string outcomes = "";
++    power_on();
++    defaults();
++
++    // The second rst_n falls two cycles after the first rises, so the slave sees the gap at one
++    // hclk edge and the second crossing reset is owed. The hclk edge after the next one is held
++    // by 4 D, which stands for late captures, so that the slave also sees rst fall before the
++    // owed crossing_reset rises. The write is accepted in that second gap. It must get ERROR and
++    // not be applied, since a confirmation of rst alone does not confirm crossing_reset.
++    for (int round = 0; round < 3; round++)
++      owed_round(.what($sformatf("resetowed: rst_n again 2 cycles after it rose, phase %0.2f ns", 0.2 + 0.25 * round)),
++                 .phase(0.2 + 0.25 * round), .gap(2), .fabric_at(-1), .stretch_at(0), .stretch(0.0), .hold_at(13),
++                 .hold(4 * CrossingDelay), .write_at(15), .round(round), .outcomes(outcomes));
++
++    // hresetn is low for its minimum of 4 cycles as rst falls. A slave whose reset_confirm is
++    // cleared by hresetn confirms again after it on a view of crossing_reset that predates the
++    // fall, and the clk cycle after rst falls is lengthened by 4.5 ns, a late capture of the
++    // cleared confirmation, so that crossing_reset falls before that view changes. The cleared
++    // confirmation then lets the owed crossing_reset of the second rst_n rise and the stale one
++    // end it, while the write is accepted in the gap. The 5 ns hold keeps the stale confirmation
++    // up until the second rst falls. At the nominal clk period the clear is seen within 2 Tc,
++    // too early for the case.
++    for (int round = 0; round < 3; round++)
++      owed_round(.what($sformatf("resetowed: hresetn as rst falls, rst_n again 6 cycles later, phase %0.2f ns",
++                                 0.1 + 0.3 * round)),
++                 .phase(0.1 + 0.3 * round), .gap(6), .fabric_at(7), .stretch_at(30), .stretch(4.5), .hold_at(15),
++                 .hold(5.0), .write_at(15), .round(3 + round), .outcomes(outcomes));
++    note($sformatf("BASE write between two rst_n pulses, three phases alone and three with hresetn as the first ends: %s",
++                   outcomes));
++    finish_pass();
++  endtask
++
    task automatic test_idle();
      logic [31:0] passes_before, passes_after, fills_before;
      logic [23:0] base_copy = 24'h7F0000;
-@@ -3639,6 +4047,8 @@
+@@ -3639,6 +4212,9 @@
        "idle":        test_idle();
        "regs":        test_regs();
        "workload":    test_workload();
 +      "resetrace":   test_resetrace();
 +      "resetpairs":  test_resetpairs();
++      "resetowed":   test_resetowed();
        default:       fail({"unknown test ", test_name});
      endcase
    end

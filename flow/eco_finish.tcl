@@ -4,7 +4,7 @@
 
 source flow/load.tcl
 source flow/stage_report.tcl
-read_design_db 7_3_route.odb
+read_design_db route/eco_route.odb
 set ::clock_tree_built 1
 read_checked_sdc constraints/trv_tile_flow.sdc
 
@@ -12,9 +12,20 @@ read_checked_sdc constraints/trv_tile_flow.sdc
 # Filler cells
 # ============================================================================
 
-# Only the gaps that the ECO opened are empty, so the fillers of the start
-# database stay where they are.
-filler_placement $filler_cells
+# The start database's fillers go back where no new cell sits, with their
+# names, so that placement compares equal outside the ECO. Gaps left by
+# removed cells and around the new ones get fillers of their own.
+set block [ord::get_db_block]
+set handle [open $build_dir/edit/fillers.txt]
+while {[gets $handle line] >= 0} {
+    lassign $line name master x y orient
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+close $handle
+filler_placement -prefix ECO_FILLER_ $filler_cells
 global_connect
 check_placement -verbose
 check_supplies

@@ -32,10 +32,12 @@ reason = "a functional ECO of the control unit on the routed release 1.0 databas
 # ------------------------------------------------------------------------------
 
 # Sign-off's synchronizer samples exactly at the edge. hclk cycles lengthened
-# by up to 2 D (1.778 ns) stand in for late captures, since each moves an hclk
-# capture and the next hclk launch one crossing delay later. Every period
-# stays at least 2.5 ns. resetrace puts the request at the worst point of
-# datasheet section 10.2, and resetpairs pairs resets of both domains.
+# by up to 2 D (1.778 ns) stand in for late captures on the hclk side, since
+# each moves an hclk capture and the next hclk launch one crossing delay
+# later, and resetowed also lengthens one clk cycle for the clk side. Every
+# period stays at least its nominal length. resetrace puts the request at the
+# worst point of datasheet section 10.2, resetpairs pairs resets of both
+# domains, and resetowed replays review findings E1 and E5.
 [[extra_bench]]
 top       = "trv_tile_tb"
 files     = ["$build/src/tb/trv_tile_tb.sv"]
@@ -43,6 +45,7 @@ timescale = "1ns/1ps"
 plusargs  = [
     "+test=resetrace",
     "+test=resetpairs",
+    "+test=resetowed",
     "+test=resetpairs +hclk_jitter_ns=1.778 +seed=1",
     "+test=mainreset +hclk_jitter_ns=1.778 +seed=1",
     "+test=mainreset +hclk_jitter_ns=1.778 +seed=2",
