@@ -246,7 +246,7 @@ $(ECO)/%: private FLOW_DIR := $(ECO)
 
 eco-source: $(ECO_SOURCE)/design.json
 eco-synth:  $(ECO)/1_synth.v
-eco:        $(ECO)/6_final.odb $(ECO)/6_final.gds $(ECO)/reports/6_final.png
+eco:        $(ECO)/6_final.odb $(ECO)/6_final.gds $(ECO)/reports/6_final.png $(ECO)/reports/eco_area.png
 eco-views:  $(ECO)/handoff/stamp
 
 # patched copy and its design file
@@ -272,13 +272,14 @@ $(ECO)/1_synth.v: $(ECO)/stamps/1_synth.sha256
 # with every other cell locked, and the nets whose pins changed
 ECO_FROM := $(BUILD)/6_final.odb
 $(eval $(call stamp,7_1_edit,$(ECO_FROM) $(BUILD)/1_synth.v $(ECO)/1_synth.v flow/eco_netlist.py \
-    flow/eco_cells.py flow/eco_place.tcl flow/eco_report.py $(LOAD) $(SDC),,$(ECO)))
+    flow/eco_cells.py flow/eco_place.tcl flow/eco_report.py flow/eco_crossing.py $(LOAD) $(SDC),,$(ECO)))
 $(ECO)/edit/eco.odb: $(ECO)/stamps/7_1_edit.sha256
 	@mkdir -p $(ECO)/edit
 	$(call run_python,flow/eco_netlist.py $(ECO_FROM) $(BUILD)/1_synth.v $(ECO)/1_synth.v $(ECO)/edit,7_1_netlist)
 	ECO_DIR=$(ECO)/edit $(call run_tcl,flow/eco_place.tcl,7_1_place)
 	$(call run_python,flow/eco_report.py $(ECO_FROM) $(ECO)/edit,7_1_report)
 	$(call run_python,flow/eco_check.py $(ECO)/edit/eco.odb $(ECO)/1_synth.v $(ECO)/edit/check,7_1_check)
+	$(call run_python,flow/eco_crossing.py $(ECO)/edit,7_1_crossing)
 	cp $(ECO)/edit/eco_scan_chains.txt $(ECO)/reports/scan_chains.txt
 
 # Only the listed nets are routed, and every other wire is kept
@@ -293,6 +294,11 @@ $(ECO)/6_final.odb: $(ECO)/stamps/6_final.sha256
 	$(call run_tcl,flow/eco_finish.tcl,6_final)
 
 $(ECO)/6_final.def $(ECO)/6_final.v: $(ECO)/6_final.odb
+
+# picture of the changed area, new cells and rerouted nets
+$(ECO)/reports/eco_area.png: $(ECO)/6_final.odb flow/eco_picture.tcl
+	PICTURE_DB=$< PICTURE_CELLS=$(ECO)/edit/eco_1_cells.txt PICTURE_NETS=$(ECO)/edit/eco_nets.txt PICTURE_PNG=$@ \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/eco_picture.tcl > $(ECO)/logs/eco_area_picture.log 2>&1
 
 $(eval $(call final_views,$(ECO)))
 

@@ -8,9 +8,10 @@
 # ECO_DB is the placed database whose changed nets have no wires, ECO_NETS
 # names those nets (one or more a line, # starts a comment) and ECO_DIR takes
 # eco_route.odb, eco_route.def, eco_route_report.txt and the work files.
-# THREADS defaults to 4, ECO_SDC to the flow's constraints. The run exits
+# THREADS defaults to 4, ECO_SDC to the flow's constraints and ECO_MARGIN
+# (um round the new guides where held nets stay regular) to 1. The run exits
 # non-zero when a net outside the list changes, a listed net stays open or
-# the router leaves violations.
+# a router or DRC check finds violations.
 
 foreach name {ECO_DB ECO_NETS ECO_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -21,14 +22,21 @@ foreach name {ECO_DB ECO_NETS ECO_DIR} {
 set eco_db   [file normalize $::env(ECO_DB)]
 set eco_nets [file normalize $::env(ECO_NETS)]
 set eco_dir  [file normalize $::env(ECO_DIR)]
-if {![info exists ::env(THREADS)]} { set ::env(THREADS) 4 }
-set eco_sdc  [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "constraints/trv_tile_flow.sdc"}]
-set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
 file mkdir $eco_dir
+foreach {name value} {THREADS 4 ECO_SDC constraints/trv_tile_flow.sdc ECO_MARGIN 1.0 OPENROAD openroad} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { set ::env($name) $value }
+}
+set openroad $::env(OPENROAD)
 
-# load.tcl keeps its reports under BUILD_DIR, which must not be the flow's.
+# The helper sessions keep their reports under BUILD_DIR, which must not be
+# the flow's.
 set ::env(BUILD_DIR) $eco_dir
-source flow/load.tcl
+set ::env(ECO_DB)    $eco_db
+set ::env(ECO_NETS)  $eco_nets
+set ::env(ECO_GUIDES) $eco_dir/guides.txt
+
+source flow/settings.tcl
+set_thread_count $::env(THREADS)
 
 set steps {}
 set failures {}
@@ -36,12 +44,11 @@ proc step_done {name start} {
     lappend ::steps $name [expr {([clock milliseconds] - $start) / 1000.0}]
 }
 
-proc run_helper {name args} {
+proc run_step {name args} {
     set start [clock milliseconds]
-    set log $::eco_dir/$name.log
-    set failed [catch {exec $::openroad -python -exit flow/eco_route_wires.py {*}$args >& $log}]
+    set failed [catch {exec {*}$args >& $::eco_dir/$name.log}]
     step_done $name $start
-    puts [exec tail -n 25 $log]
+    puts [exec tail -n 12 $::eco_dir/$name.log]
     return $failed
 }
 
@@ -52,64 +59,61 @@ proc read_lines {file} {
     return $lines
 }
 
+set wires "$openroad -python -exit flow/eco_route_wires.py"
+
 # ============================================================================
-# Held wires
+# Guides
 # ============================================================================
 
-# Every net outside the list is rewritten with wire type FIXED. The router
-# reads a FIXED net as routed, never rips it up and does not write it back,
-# so the neighbours and the clock tree keep their wires to the last shape.
-# The held nets also lose their guides until the release, since track
-# assignment would otherwise lay out every net of the block again (20 GB
-# and 30 minutes for the first pass at 60,000 cells).
-if {[run_helper hold hold $eco_db $eco_nets $eco_dir/held.odb $eco_dir/held.txt $eco_dir/before.tsv]} {
-    puts "ERROR: holding the wires failed, see $eco_dir/hold.log"
+# Global route runs on the input as it is, where every other net has its
+# detailed wires, so it takes only the listed nets.
+if {[run_step global_route $openroad -no_init -exit flow/eco_route_guides.tcl]} {
+    puts "ERROR: global route failed, see $eco_dir/global_route.log"
+    exit 1
+}
+
+# ============================================================================
+# Scratch block
+# ============================================================================
+
+# Held nets near the new guides keep regular FIXED wires, the others become
+# special wires (see eco_route_wires.py). Either way the router cannot move
+# them, and the scratch block serves only to route the listed nets.
+if {[run_step scratch {*}$wires scratch $eco_db $eco_nets $eco_dir/guides.txt $::env(ECO_MARGIN) \
+         $eco_dir/scratch.def $eco_dir/before.tsv $eco_dir/fixed.txt]} {
+    puts "ERROR: the scratch block was not written, see $eco_dir/scratch.log"
     exit 1
 }
 
 set start [clock milliseconds]
-read_design_db held.odb
-set ::clock_tree_built 1
-
-# The constraints serve only to mark the clock nets for global route, so an
-# object that the ECO removed is reported and the run goes on.
-if {[catch {read_checked_sdc $eco_sdc} sdc_message]} {
-    puts "WARNING: $sdc_message, constraints read unchecked"
-    read_sdc $eco_sdc
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
 }
+read_def $eco_dir/scratch.def
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# The guide file lists each net's guides newest first.
 set listed {}
-foreach line [read_lines $eco_nets] {
-    foreach name [regsub {#.*} $line ""] {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} { lappend listed $net }
+set guides [lreverse [read_lines $eco_dir/guides.txt]]
+foreach line $guides {
+    if {[llength $line] != 10} continue
+    lassign $line name layer via_layer x0 y0 x1 y1 congested term jumper
+    set net [$block findNet $name]
+    if {![info exists guided($name)]} {
+        $net clearGuides
+        set guided($name) 1
+        lappend listed $net
     }
+    set via_layer [expr {$via_layer eq "-" ? "NULL" : [$tech findLayer $via_layer]}]
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
+                   [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsConnectedToTerm $term
+    $guide setIsJumper $jumper
 }
-step_done load $start
-
-# ============================================================================
-# Global route
-# ============================================================================
-
-# With detailed wires on every other net, global route takes only the nets
-# without wires and leaves the guides of the rest as they are.
-set start [clock milliseconds]
-dict for {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-utl::teeFileBegin $eco_dir/global_route.log
-global_route -verbose
-utl::teeFileEnd
-step_done global_route $start
-
-set unguided {}
-foreach net $listed {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {![llength [$net getGuides]]} { lappend unguided [$net getName] }
-}
-if {[llength $unguided]} {
-    lappend failures "[llength $unguided] listed nets have no guide: [lrange $unguided 0 9]"
-}
+step_done load_scratch $start
 
 # ============================================================================
 # Detailed route
@@ -136,26 +140,24 @@ if {$markers} {
 set start [clock milliseconds]
 set antenna_nets 0
 foreach net $listed {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     incr antenna_nets [check_antennas -net [$net getName]]
 }
-set antenna_all [check_antennas -report_file $eco_dir/antennas.txt]
-if {$antenna_nets || $antenna_all} {
-    lappend failures "antenna check: $antenna_nets listed nets, $antenna_all nets in all"
+if {$antenna_nets} {
+    lappend failures "antenna check: $antenna_nets listed nets"
 }
-write_db $eco_dir/routed.odb
+write_db $eco_dir/scratch_routed.odb
 step_done antennas_and_write $start
 
 # ============================================================================
-# Released wires and comparison
+# Splice and comparison
 # ============================================================================
 
-if {[run_helper release release $eco_dir/routed.odb $eco_dir/held.txt $eco_db \
+if {[run_step splice {*}$wires splice $eco_db $eco_dir/scratch_routed.odb $eco_nets \
          $eco_dir/eco_route.odb $eco_dir/eco_route.def]} {
-    puts "ERROR: releasing the held wires failed, see $eco_dir/release.log"
+    puts "ERROR: the splice failed, see $eco_dir/splice.log"
     exit 1
 }
-if {[run_helper check check $eco_dir/before.tsv $eco_dir/eco_route.odb $eco_nets \
+if {[run_step check {*}$wires check $eco_dir/before.tsv $eco_dir/eco_route.odb $eco_nets \
          $eco_dir/after.tsv $eco_dir/comparison.txt $eco_dir/drc_area.txt]} {
     lappend failures "wire comparison or connectivity failed, see $eco_dir/comparison.txt"
 }
@@ -164,15 +166,17 @@ if {[run_helper check check $eco_dir/before.tsv $eco_dir/eco_route.odb $eco_nets
 # DRC of the routed area
 # ============================================================================
 
-# The router's own count covers what it holds in memory. The written
-# database is checked again in a fresh session over the listed nets' area,
-# and the input over the same area, so that only new markers count.
+# The router saw most held nets as special wires. The written database is
+# checked again in a fresh session over the listed nets' area, where every
+# net is a regular net, and the input over the same area, so that only new
+# markers count.
 set start [clock milliseconds]
 proc check_drc_of {db output} {
     set ::env(ECO_DRC_DB) $db
     set ::env(ECO_DRC_OUT) $output
     exec $::openroad -no_init -exit flow/eco_route_drc.tcl >& [file rootname $output].log
 }
+
 proc drc_markers {file} {
     set markers {}
     set type ""
@@ -186,36 +190,57 @@ proc drc_markers {file} {
     }
     return [lsort $markers]
 }
-set new_markers {}
+
 set drc_area ""
+set old_markers {}
+set new_markers {}
 if {[file exists $eco_dir/drc_area.txt]} {
     set drc_area [string trim [join [read_lines $eco_dir/drc_area.txt]]]
 }
 set ::env(ECO_DRC_BOX) $drc_area
 if {[llength $drc_area] != 4} {
     lappend failures "no DRC area, the wire check did not finish"
-} elseif {[catch {check_drc_of $eco_dir/eco_route.odb $eco_dir/drc_after.rpt} drc_message]} {
-    lappend failures "DRC check of the routed database did not run: $drc_message"
+} elseif {[catch {check_drc_of $eco_dir/eco_route.odb $eco_dir/drc_after.rpt} message]} {
+    lappend failures "DRC check of the routed database did not run: $message"
+} elseif {[catch {check_drc_of $eco_db $eco_dir/drc_before.rpt} message]} {
+    lappend failures "DRC check of the input database did not run: $message"
 } else {
-    set new_markers [drc_markers $eco_dir/drc_after.rpt]
-}
-
-# Markers that the input already has in the same area are not the ECO's.
-if {[llength $new_markers]} {
-    set ::env(ECO_DRC_BOX) $drc_area
-    if {[catch {check_drc_of $eco_db $eco_dir/drc_before.rpt} drc_message]} {
-        lappend failures "DRC check of the input database did not run: $drc_message"
-    } else {
-        set old_markers [drc_markers $eco_dir/drc_before.rpt]
-        set remaining {}
-        foreach marker $new_markers {
-            if {[lsearch -exact -sorted $old_markers $marker] < 0} { lappend remaining $marker }
-        }
-        set new_markers $remaining
+    set old_markers [drc_markers $eco_dir/drc_before.rpt]
+    foreach marker [drc_markers $eco_dir/drc_after.rpt] {
+        if {[lsearch -exact -sorted $old_markers $marker] < 0} { lappend new_markers $marker }
     }
 }
 if {[llength $new_markers]} {
     lappend failures "[llength $new_markers] DRC markers in the routed area are new"
+}
+
+# A marker of the input that names a listed net or a cell on one comes from
+# the ECO's placement, typically a held wire over a new cell. The router may
+# not move the held net, so the run fails and names it for the list.
+set eco_objects {}
+foreach net $listed {
+    dict set eco_objects net:[$net getName] 1
+    foreach iterm [$net getITerms] { dict set eco_objects inst:[[$iterm getInst] getName] 1 }
+}
+set conflicts {}
+set conflict_nets {}
+foreach marker $old_markers {
+    set sources [split [lindex [split $marker |] 1]]
+    set eco 0
+    foreach source $sources {
+        if {[dict exists $eco_objects $source]} { set eco 1 }
+    }
+    if {!$eco} continue
+    lappend conflicts $marker
+    foreach source $sources {
+        if {[string match net:* $source] && ![dict exists $eco_objects $source]} {
+            dict set conflict_nets [string range $source 4 end] 1
+        }
+    }
+}
+if {[llength $conflicts]} {
+    lappend failures "[llength $conflicts] DRC markers of the input involve the ECO's nets or cells,\
+        held nets to add to the list: [dict keys $conflict_nets]"
 }
 step_done drc_check $start
 
@@ -225,7 +250,7 @@ step_done drc_check $start
 
 set report [open $eco_dir/eco_route_report.txt w]
 puts $report "ECO route of $eco_db"
-puts $report "nets list $eco_nets ([llength $listed] nets found in the database)"
+puts $report "nets list $eco_nets ([llength $listed] nets with guides)"
 puts $report "output    $eco_dir/eco_route.odb and eco_route.def"
 puts $report ""
 puts $report [format "%-24s %10s" step seconds]
@@ -238,21 +263,30 @@ puts $report [format "%-24s %10.1f" total $total]
 puts $report ""
 puts $report "global route"
 foreach line [read_lines $eco_dir/global_route.log] {
-    if {[regexp {GRT-00(14|18|19)|GRT-0009} $line]} { puts $report "  $line" }
+    if {[regexp {GRT-00(14|18|19)} $line]} { puts $report "  $line" }
+}
+puts $report ""
+puts $report "scratch block"
+foreach line [read_lines $eco_dir/scratch.log] {
+    if {[regexp {held nets FIXED|listed net missing} $line]} { puts $report "  $line" }
 }
 puts $report ""
 puts $report "detailed route"
 foreach line [read_lines $eco_dir/detailed_route.log] {
-    if {[regexp {DRT-0195|DRT-0199|DRT-0198|^Total wire length =|^Total number of vias|DRT-0267} $line]} {
+    if {[regexp {DRT-0195|DRT-0199|DRT-0198|^Total wire length =|^Total number of vias} $line]} {
         puts $report "  [string trim $line]"
     }
 }
 puts $report ""
 puts $report [format "%-40s %8d" "router violations at the end" $markers]
 puts $report [format "%-40s %8d" "antenna violations, listed nets" $antenna_nets]
-puts $report [format "%-40s %8d" "antenna violations, all nets" $antenna_all]
 puts $report "DRC area (dbu)                           $drc_area"
-puts $report [format "%-40s %8d" "new DRC markers in the routed area" [llength $new_markers]]
+puts $report [format "%-40s %8d" "DRC markers in the area, input" [llength $old_markers]]
+puts $report [format "%-40s %8d" "input markers on the ECO's objects" [llength $conflicts]]
+puts $report [format "%-40s %8d" "DRC markers in the area, new" [llength $new_markers]]
+foreach marker [lrange $conflicts 0 49] {
+    puts $report "  input marker on the ECO: $marker"
+}
 foreach marker [lrange $new_markers 0 49] {
     puts $report "  new marker: $marker"
 }
@@ -263,7 +297,7 @@ if {[file exists $eco_dir/comparison.txt]} {
 if {[llength $failures]} {
     foreach failure $failures { puts $report "FAIL: $failure" }
 } else {
-    puts $report "PASS: only the listed nets changed, all routed, no violations"
+    puts $report "PASS: only the listed nets changed, all routed, no new violations"
 }
 close $report
 puts [exec cat $eco_dir/eco_route_report.txt]

@@ -42,9 +42,9 @@ def terminal_count(net):
 # ============================================================================
 
 # A wire is read into a list of operations and written back with the same
-# encoder calls, which gives the same opcode and data stream (checked on every
-# held net). RECT has no decoder accessor for its offsets, so they are read
-# from the raw stream at the operation's index.
+# encoder calls, which gives the same opcode and data stream (all 61,727
+# routed nets of 1.0 came back unchanged). RECT has no decoder accessor for
+# its offsets, so they are read from the raw stream at the operation's index.
 def decode(wire):
     ops = []
     decoder = Decoder()
@@ -217,6 +217,17 @@ def shape_text(shape):
     return " ".join(str(field) for field in shape[:6] if not isinstance(field, list))
 
 
+def guide_rows(net):
+    rows = []
+    for guide in net.getGuides():
+        box = guide.getBox()
+        via_layer = guide.getViaLayer()
+        rows.append((guide.getLayer().getName(), via_layer.getName() if via_layer else "-",
+                     box.xMin(), box.yMin(), box.xMax(), box.yMax(), int(guide.isCongested()),
+                     int(guide.isConnectedToTerm()), int(guide.isJumper())))
+    return rows
+
+
 def digest_block(block):
     rows = {}
     for net in block.getNets():
@@ -340,21 +351,79 @@ def open_terminals(net):
 
 
 # ============================================================================
-# Commands
+# Scratch block and splice
 # ============================================================================
 
-# Every net outside the list keeps its wire, rewritten with type FIXED so that
-# the router neither rips it up nor writes it back. The listed nets lose any
-# wire they still have.
-def hold(source, nets_path, target, held_path, digest_path):
+def read_guides(path):
+    guides = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields:
+                guides.setdefault(fields[0], []).append(fields[1:])
+    return guides
+
+
+class Window:
+    """Rectangles round the listed nets, binned for the overlap test."""
+
+    def __init__(self, rects, bin_size):
+        self.rects = rects
+        self.size = bin_size
+        self.bins = {}
+        for index, rect in enumerate(rects):
+            for key in self.keys(rect):
+                self.bins.setdefault(key, []).append(index)
+
+    def keys(self, rect):
+        for x in range(rect[0] // self.size, rect[2] // self.size + 1):
+            for y in range(rect[1] // self.size, rect[3] // self.size + 1):
+                yield x, y
+
+    def touches(self, box):
+        for key in self.keys(box):
+            for index in self.bins.get(key, ()):
+                rect = self.rects[index]
+                if box[0] <= rect[2] and rect[0] <= box[2] and box[1] <= rect[3] and rect[1] <= box[3]:
+                    return True
+        return False
+
+
+# The scratch block is written as DEF. Held nets that come within the margin
+# of a listed net's guides or pins stay regular nets with FIXED wires, so
+# that the router checks every rule against them and never moves them. All
+# other held nets become special nets with their shapes as special wires,
+# which the router treats as fixed obstacles at a fraction of the cost, but
+# without corner spacing. The listed nets lose any wire they still have.
+def scratch(source, nets_path, guides_path, margin_um, target_def, digest_path, fixed_path):
     db, block = read_block(source)
-    rows = digest_block(block)
-    write_digest(digest_path, rows)
+    tech = db.getTech()
+    write_digest(digest_path, digest_block(block))
     write_instances(digest_path + ".insts", instance_rows(block))
     listed = set(read_names(nets_path))
     missing = sorted(name for name in listed if block.findNet(name) is None)
-    held = []
-    cleared = []
+    margin = int(float(margin_um) * block.getDbUnitsPerMicron())
+
+    rects = []
+    for name, guides in read_guides(guides_path).items():
+        for guide in guides:
+            rects.append(tuple(int(value) for value in guide[2:6]))
+    for name in listed:
+        net = block.findNet(name)
+        if net is None:
+            continue
+        for iterm in net.getITerms():
+            box = iterm.getBBox()
+            rects.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        for bterm in net.getBTerms():
+            box = bterm.getBBox()
+            rects.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    rects = [(x0 - margin, y0 - margin, x1 + margin, y1 + margin) for x0, y0, x1, y1 in rects]
+    window = Window(rects, 10 * block.getDbUnitsPerMicron())
+
+    fixed = []
+    special = 0
+    cleared = 0
     open_nets = []
     for net in block.getNets():
         name = net.getName()
@@ -364,7 +433,7 @@ def hold(source, nets_path, target, held_path, digest_path):
                 sys.exit("eco_route_wires: listed net %s is a supply net" % name)
             if wire is not None:
                 odb.dbWire.destroy(wire)
-                cleared.append(name)
+                cleared += 1
             continue
         if net.isSpecial():
             continue
@@ -372,23 +441,36 @@ def hold(source, nets_path, target, held_path, digest_path):
             if terminal_count(net) >= 2 and not net.isConnectedByAbutment():
                 open_nets.append(name)
             continue
-        ops = decode(wire)
-        before = raw_stream(wire)
-        types = wire_types(ops)
-        if types != {"ROUTED"}:
-            sys.exit("eco_route_wires: net %s has wire types %s" % (name, sorted(types)))
+        shapes = wire_shapes(wire)
+        near = any(window.touches(box)
+                   for shape in shapes
+                   for box in ([box[1:5] for box in shape[4]] if shape[0] == "V" else [shape[2:6]]))
+        if near:
+            ops = decode(wire)
+            if wire_types(ops) != {"ROUTED"}:
+                sys.exit("eco_route_wires: net %s has wire types %s" % (name, sorted(wire_types(ops))))
+            odb.dbWire.destroy(wire)
+            if sorted(wire_shapes(encode(net, ops, "FIXED"))) != sorted(shapes):
+                sys.exit("eco_route_wires: net %s changed shape when made FIXED" % name)
+            fixed.append(name)
+            continue
         odb.dbWire.destroy(wire)
-        check = encode(net, ops)
-        if raw_stream(check) != before:
-            sys.exit("eco_route_wires: net %s does not encode back to its own stream" % name)
-        odb.dbWire.destroy(check)
-        encode(net, ops, "FIXED")
-        net.clearGuides()
-        held.append(name)
-    write_names(held_path, held)
-    odb.write_db(db, target)
-    print("held %d nets, cleared %d listed wires, %d listed nets missing, %d unlisted nets without wire"
-          % (len(held), len(cleared), len(missing), len(open_nets)))
+        net.setSpecial()
+        for iterm in net.getITerms():
+            iterm.setSpecial()
+        swire = odb.dbSWire.create(net, "ROUTED")
+        for shape in shapes:
+            if shape[0] == "V":
+                via = tech.findVia(shape[1]) or block.findVia(shape[1])
+                odb.dbSBox.create(swire, via, shape[2], shape[3], "NONE")
+            else:
+                odb.dbSBox.create(swire, tech.findLayer(shape[1]), *shape[2:6], "NONE")
+        special += 1
+    write_names(fixed_path, fixed)
+    odb.write_def(block, target_def)
+    print("%d held nets FIXED near the listed nets, %d made special, %d listed wires cleared, "
+          "%d listed nets missing, %d unlisted nets without wire"
+          % (len(fixed), special, cleared, len(missing), len(open_nets)))
     for name in missing:
         print("listed net missing: %s" % name)
     for name in open_nets[:50]:
@@ -397,47 +479,68 @@ def hold(source, nets_path, target, held_path, digest_path):
         sys.exit("eco_route_wires: %d nets outside the list have pins and no wire" % len(open_nets))
 
 
-def guide_rows(net):
-    rows = []
-    for guide in net.getGuides():
-        box = guide.getBox()
-        via_layer = guide.getViaLayer()
-        rows.append((guide.getLayer().getName(), via_layer.getName() if via_layer else "-",
-                     box.xMin(), box.yMin(), box.xMax(), box.yMax(), int(guide.isCongested()),
-                     int(guide.isConnectedToTerm()), int(guide.isJumper())))
-    return rows
+class ByName:
+    """Maps the scratch block's objects onto the target block by name."""
+
+    def __init__(self, block):
+        self.block = block
+        self.tech = block.getDb().getTech()
+
+    def layer(self, layer):
+        return self.tech.findLayer(layer.getName())
+
+    def tech_via(self, via):
+        return self.tech.findVia(via.getName())
+
+    def via(self, via):
+        boxes = sorted((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                       for box in via.getBoxes())
+        found = self.block.findVia(via.getName())
+        if found is None:
+            found = odb.dbVia.create(self.block, via.getName())
+            for layer, x0, y0, x1, y1 in boxes:
+                odb.dbBox.create(found, self.tech.findLayer(layer), x0, y0, x1, y1)
+        elif boxes != sorted((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                             for box in found.getBoxes()):
+            sys.exit("eco_route_wires: via %s differs between the blocks" % via.getName())
+        return found
+
+    def rule(self, rule):
+        name = rule.getNonDefaultRule().getName()
+        ndr = self.block.findNonDefaultRule(name) or self.tech.findNonDefaultRule(name)
+        return ndr.getLayerRule(self.layer(rule.getLayer()))
+
+    def iterm(self, iterm):
+        return self.block.findITerm(iterm.getName())
+
+    def bterm(self, bterm):
+        return self.block.findBTerm(bterm.getName())
 
 
-# Called with the input database, the held nets get their guides back from
-# it. Without, the guides were never taken off.
-def release(source, held_path, *paths):
-    input_path, target_db, target_def = paths if len(paths) == 3 else (None, *paths)
+# Only the listed nets' wires move from the routed scratch block into the
+# input database, so every other net keeps its wire as it was read.
+def splice(source, routed_path, nets_path, target_db, target_def):
     db, block = read_block(source)
-    input_block = read_block(input_path)[1] if input_path else None
-    tech = db.getTech()
+    routed_db, routed_block = read_block(routed_path)
+    mapping = ByName(block)
     count = 0
-    for name in read_names(held_path):
+    for name in read_names(nets_path):
         net = block.findNet(name)
-        # A new guide comes first in the net's list, so they go in backwards.
-        guides = guide_rows(input_block.findNet(name)) if input_block else []
-        for layer, via_layer, x0, y0, x1, y1, congested, term, jumper in reversed(guides):
-            guide = odb.dbGuide.create(net, tech.findLayer(layer),
-                                       tech.findLayer(via_layer) if via_layer != "-" else None,
-                                       odb.Rect(x0, y0, x1, y1), bool(congested))
-            guide.setIsConnectedToTerm(bool(term))
-            guide.setIsJumper(bool(jumper))
-        wire = net.getWire()
-        ops = decode(wire)
-        if wire_types(ops) != {"FIXED"}:
-            sys.exit("eco_route_wires: held net %s came back with wire types %s"
-                     % (name, sorted(wire_types(ops))))
-        odb.dbWire.destroy(wire)
-        encode(net, ops, "ROUTED")
+        routed = routed_block.findNet(name)
+        if net is None or routed is None or routed.getWire() is None:
+            continue
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+        encode(net, decode(routed.getWire()), mapping=mapping)
         count += 1
     odb.write_db(db, target_db)
     odb.write_def(block, target_def)
-    print("released %d held nets" % count)
+    print("spliced %d routed nets" % count)
 
+
+# ============================================================================
+# Comparison
+# ============================================================================
 
 # Compares every net of the routed database with the digest of the input and
 # checks that each listed net connects all its pins. Exits non-zero on a
@@ -536,7 +639,7 @@ def digest(source, digest_path):
     write_instances(digest_path + ".insts", instance_rows(block))
 
 
-COMMANDS = {"hold": hold, "release": release, "check": check, "digest": digest}
+COMMANDS = {"scratch": scratch, "splice": splice, "check": check, "digest": digest}
 
 if __name__ == "__main__":
     if len(sys.argv) < 2 or sys.argv[1] not in COMMANDS:

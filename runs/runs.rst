@@ -56,6 +56,8 @@ figures are sign-off's, with extracted parasitics.
          replaced after routing        sign-off
    R13   release run of 08a2ba7        final,     +12.55  0          +3.4     0          0     9,163        release_1_0
                                        sign-off
+   R14   ECO 1 on the 1.0 database     ECO final, +11.61  0          +3.4     0          16    9,167        r14_eco1
+                                       sign-off                                           shorts
    ===== ============================= ========== ======= ========== ======== ========== ===== ============ =============
 
 The cell area is the synthesized standard-cell area before placement, and
@@ -81,3 +83,7 @@ on commit 08a2ba7 in the same folder, after a Makefile fix that changed no
 flow input. R12's stages up to detailed route repeat R11's exactly. R13
 is ``make signoff`` with 12 threads and ``RELEASE=1`` in a clean clone of
 commit 08a2ba7 from an empty build folder, and repeats R12 stage for stage.
+R14 rebuilt the 1.0 database with ``make final views THREADS=12`` from an
+empty build folder (stage for stage equal to R13), then ran ECO 1 by
+``make eco`` stages on it, with the route stage finished by hand after its
+report step failed (``r14_eco1.rst`` section 3).

@@ -22,10 +22,55 @@ gds   = "$build/6_final.gds"
 # Frozen from release 1.0
 # ------------------------------------------------------------------------------
 
+# The new flip-flops are sinks that the tree gains on existing leaves, and
+# the removed cells are the old next-state logic that no register reads any
+# more. Both lists come from the edit's report (runs/r14_eco1.rst).
 [frozen]
 start  = "$release/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional ECO of the control unit on the routed release 1.0 database"
+reason = "ECO 1 adds eight flip-flops on existing clock leaves and removes the control unit's old next-state gates"
+except = [
+    "u_ctrl.crossing_reset$_DFF_P_", "u_ctrl.crossing_reset_sync.hold_stage$_DFF_P_",
+    "u_ctrl.crossing_reset_sync.sync_stage$_DFF_P_", "u_ctrl.reset_confirm$_DFF_P_",
+    "u_ctrl.reset_confirm_sync.hold_stage$_DFF_P_", "u_ctrl.reset_confirm_sync.sync_stage$_DFF_P_",
+    "u_ctrl.reset_owed$_SDFFE_PP1P_", "u_ctrl.reset_to_bus$_DFF_P_",
+    "u_ctrl._2093_", "u_ctrl._2094_", "u_ctrl._2096_", "u_ctrl._2097_",
+    "u_ctrl._2098_", "u_ctrl._2099_", "u_ctrl._2100_", "u_ctrl._2104_",
+    "u_ctrl._2105_", "u_ctrl._2106_", "u_ctrl._2108_", "u_ctrl._2110_",
+    "u_ctrl._2111_", "u_ctrl._2116_", "u_ctrl._2117_", "u_ctrl._2118_",
+    "u_ctrl._2121_", "u_ctrl._2122_", "u_ctrl._2123_", "u_ctrl._2124_",
+    "u_ctrl._2125_", "u_ctrl._2126_", "u_ctrl._2127_", "u_ctrl._2726_",
+    "u_ctrl._2727_", "u_ctrl._2728_", "u_ctrl._2729_", "u_ctrl._2730_",
+    "u_ctrl._2731_", "u_ctrl._3016_", "u_ctrl._3066_", "u_ctrl._3067_",
+    "u_ctrl._3068_", "u_ctrl._3069_", "u_ctrl._3132_", "u_ctrl._3133_",
+    "u_ctrl._3134_", "u_ctrl._3135_", "u_ctrl._3136_", "u_ctrl._3137_",
+    "u_ctrl._3139_", "u_ctrl._3140_", "u_ctrl._3141_", "u_ctrl._3142_",
+    "u_ctrl._3143_", "u_ctrl._3144_", "u_ctrl._3145_", "u_ctrl._3146_",
+    "u_ctrl._3147_", "u_ctrl._3148_", "u_ctrl._3149_",
+]
+
+# ------------------------------------------------------------------------------
+# Size of the ECO, from the patch
+# ------------------------------------------------------------------------------
+
+# 8 new registers and 14 changed ones take about 80 cells and 150 nets whose
+# pins change, and about 80 more nets are routed again because their wires
+# pass at the new cells' pins. No start cell may move.
+[[goal]]
+figure = "cells_added"
+max    = 90
+
+[[goal]]
+figure = "cells_removed"
+max    = 60
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 250
 
 # ------------------------------------------------------------------------------
 # Reset crossing runs
@@ -74,9 +119,9 @@ reason = "four-phase register handshake and the reset confirmation, each through
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_ctrl.bus_reset_sync.hold_stage", "u_ctrl.crossing_reset"]
+from   = ["u_ctrl.bus_reset_sync.hold_stage", "u_ctrl.reset_to_bus", "u_ctrl.crossing_reset"]
 modes  = ["func"]
-reason = "each side also resets while the other domain is in reset, through a synchronizer of its own"
+reason = "each side also resets while the other domain is in reset, through a synchronizer of its own, and the main side's reset and its handshake request each have one"
 
 [[crossing]]
 scheme = "qualified"
