@@ -174,6 +174,25 @@ routed nets in yellow, along the south edge where the AHB pins are.
 
    Figure 1. ECO 1 area in R14's final database
 
+3a Second Route
+---------------
+
+The edit stage was run again with ``flow/eco_crossing.py``, which listed 82
+held nets near new pins, and the route stage with the script version of
+that time, which routes the listed nets in a scratch block and splices
+their wiring back. The router started at 770 violations and reached 0 in
+its fifth iteration, and the stage took 15.6 minutes::
+
+   iteration   0    1    2    3    4    5
+   violations  770  40   22   4    4    0
+
+The splice wrote 224 of the 230 listed nets, and no net outside the list
+changed, but the six listed nets whose names hold brackets
+(``base[0]`` to ``base[3]``, ``u_fetch.miss_address_q[5]`` and one
+``u_ctrl`` bus bit) came back without wires, and the stage then stopped on
+a Tcl error in its report step. No database of this run was kept or signed
+off.
+
 4 Sign-off
 ==========
 
@@ -255,8 +274,7 @@ The run is not signed off. Its failures:
   overlaps. The fix is ``flow/eco_crossing.py`` in the edit stage: every
   held net with an M1 or M2 shape within one M2 pitch of a new cell's pin
   loses its wire and is routed with the changed nets (82 nets on R14's
-  edit). A run with it was in detailed route when this record was
-  written.
+  edit). The run with it (section 3a) did not finish the stage.
 - ``crossings``: the new path from ``reset_to_bus`` into
   ``main_reset_to_bus_sync`` had no ``[[crossing]]`` entry. It is now
   listed with the other reset crossings.
