@@ -32,9 +32,9 @@ def read_names(path):
 
 # The cells' pins lie on M1 and are reached through M2, where the router's
 # pin access does not see a held wire. An M1 or M2 wire or via enclosure of a
-# held net within 54 nm (one M2 pitch) of a new cell's signal pin is taken as
+# held net within 108 nm (two M2 pitches) of a new cell's signal pin is taken as
 # crossing it.
-margin = 54 * block.getDbUnitsPerMicron() // 1000
+margin = 108 * block.getDbUnitsPerMicron() // 1000
 pin_boxes = []
 for name in read_names(os.path.join(eco_dir, "eco_1_cells.txt")):
     inst = block.findInst(name)

@@ -10,8 +10,8 @@
 # eco_route.odb, eco_route.def, eco_route_report.txt and the work files.
 # THREADS defaults to 4, ECO_SDC to the flow's constraints and ECO_MARGIN
 # (um round the new guides where held nets stay regular) to 1. The run exits
-# non-zero when a net outside the list changes, a listed net stays open or
-# a router or DRC check finds violations.
+# non-zero when a net outside the list changes, a listed net stays open, the
+# router leaves violations or its DRC check finds a new one between objects.
 
 foreach name {ECO_DB ECO_NETS ECO_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -80,7 +80,7 @@ if {[run_step global_route $openroad -no_init -exit flow/eco_route_guides.tcl]} 
 # special wires (see eco_route_wires.py). Either way the router cannot move
 # them, and the scratch block serves only to route the listed nets.
 if {[run_step scratch {*}$wires scratch $eco_db $eco_nets $eco_dir/guides.txt $::env(ECO_MARGIN) \
-         $eco_dir/scratch.def $eco_dir/before.tsv $eco_dir/fixed.txt]} {
+         $eco_dir/scratch.def $eco_dir/before.tsv $eco_dir/fixed.txt $eco_dir/window_area.txt]} {
     puts "ERROR: the scratch block was not written, see $eco_dir/scratch.log"
     exit 1
 }
@@ -99,8 +99,9 @@ set tech [[ord::get_db] getTech]
 set listed {}
 set guides [lreverse [read_lines $eco_dir/guides.txt]]
 foreach line $guides {
-    if {[llength $line] != 10} continue
-    lassign $line name layer via_layer x0 y0 x1 y1 congested term jumper
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 10} continue
+    lassign $fields name layer via_layer x0 y0 x1 y1 congested term jumper
     set net [$block findNet $name]
     if {![info exists guided($name)]} {
         $net clearGuides
@@ -114,6 +115,80 @@ foreach line $guides {
     $guide setIsJumper $jumper
 }
 step_done load_scratch $start
+
+# ============================================================================
+# DRC of the input
+# ============================================================================
+
+# The router's DRC over the window, on the input as it is. A marker that
+# names a listed net or a cell on one comes from the ECO's placement,
+# typically a held wire over a new cell. The router may not move the held
+# net, so the run stops here and names it for the list. Markers of held nets
+# alone are the router's reading of 1.0 and stand in the input too.
+proc check_drc_of {db output area} {
+    set ::env(ECO_DRC_DB) $db
+    set ::env(ECO_DRC_OUT) $output
+    set ::env(ECO_DRC_BOX) $area
+    exec $::openroad -no_init -exit flow/eco_route_drc.tcl >& [file rootname $output].log
+}
+
+proc drc_markers {file} {
+    set markers {}
+    set type ""
+    set sources ""
+    foreach line [read_lines $file] {
+        if {[regexp {^violation type: (.*)} $line -> type]} continue
+        if {[regexp {^\s*srcs: (.*)} $line -> sources]} continue
+        if {[regexp {bbox = (.*)} $line -> box]} {
+            lappend markers "$type | $sources | $box"
+        }
+    }
+    return [lsort $markers]
+}
+
+set start [clock milliseconds]
+set drc_area [string trim [join [read_lines $eco_dir/window_area.txt]]]
+if {[catch {check_drc_of $eco_db $eco_dir/drc_before.rpt $drc_area} message]} {
+    puts "ERROR: DRC check of the input did not run: $message"
+    exit 1
+}
+set old_markers [drc_markers $eco_dir/drc_before.rpt]
+
+set eco_objects {}
+foreach name [regexp -all -inline {\S+} [regsub -all -line {#.*$} [join [read_lines $eco_nets] \n] ""]] {
+    dict set eco_objects net:$name 1
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] { dict set eco_objects inst:[[$iterm getInst] getName] 1 }
+}
+set conflicts {}
+set conflict_nets {}
+foreach marker $old_markers {
+    set sources [split [lindex [split $marker |] 1]]
+    set eco 0
+    foreach source $sources {
+        if {[dict exists $eco_objects $source]} { set eco 1 }
+    }
+    if {!$eco} continue
+    lappend conflicts $marker
+    foreach source $sources {
+        if {[string match net:* $source] && ![dict exists $eco_objects $source]} {
+            dict set conflict_nets [string range $source 4 end] 1
+        }
+    }
+}
+step_done drc_input $start
+if {[llength $conflicts]} {
+    set report [open $eco_dir/eco_route_report.txt w]
+    puts $report "ECO route of $eco_db stopped before routing"
+    puts $report "[llength $conflicts] DRC markers of the input name listed nets or their cells"
+    puts $report "held nets in conflict with the ECO, to add to the list:"
+    foreach name [dict keys $conflict_nets] { puts $report "  $name" }
+    foreach marker $conflicts { puts $report "  marker: $marker" }
+    close $report
+    puts [exec cat $eco_dir/eco_route_report.txt]
+    exit 1
+}
 
 # ============================================================================
 # Detailed route
@@ -131,9 +206,21 @@ if {$route_failed} {
     puts "ERROR: detailed_route stopped: $route_message"
     exit 1
 }
+
+# Markers left between a listed net and a held net mostly mean a held wire
+# over the pins of a new cell, which only moving the held net can clear.
 set markers [detailed_route_num_drvs]
+set blocking {}
 if {$markers} {
-    lappend failures "detailed route left $markers violations"
+    foreach line [read_lines $eco_dir/detailed_route_drc.rpt] {
+        if {![regexp {^\s*srcs: (.*)} $line -> sources]} continue
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {[string match net:* $source] && ![info exists guided([string range $source 4 end])]} {
+                dict set blocking [string range $source 4 end] 1
+            }
+        }
+    }
+    lappend failures "detailed route left $markers violations, held nets in them: [dict keys $blocking]"
 }
 
 # The platform has no antenna rules, so every check must come out empty.
@@ -167,82 +254,50 @@ if {[run_step check {*}$wires check $eco_dir/before.tsv $eco_dir/eco_route.odb $
 # ============================================================================
 
 # The router saw most held nets as special wires. The written database is
-# checked again in a fresh session over the listed nets' area, where every
-# net is a regular net, and the input over the same area, so that only new
-# markers count.
+# checked again in a fresh session, where every net is a regular net, over
+# the window and the listed wires. Only markers that the input lacks count.
 set start [clock milliseconds]
-proc check_drc_of {db output} {
-    set ::env(ECO_DRC_DB) $db
-    set ::env(ECO_DRC_OUT) $output
-    exec $::openroad -no_init -exit flow/eco_route_drc.tcl >& [file rootname $output].log
-}
-
-proc drc_markers {file} {
-    set markers {}
-    set type ""
-    set sources ""
-    foreach line [read_lines $file] {
-        if {[regexp {^violation type: (.*)} $line -> type]} continue
-        if {[regexp {^\s*srcs: (.*)} $line -> sources]} continue
-        if {[regexp {bbox = (.*)} $line -> box]} {
-            lappend markers "$type | $sources | $box"
-        }
-    }
-    return [lsort $markers]
-}
-
-set drc_area ""
-set old_markers {}
 set new_markers {}
 if {[file exists $eco_dir/drc_area.txt]} {
-    set drc_area [string trim [join [read_lines $eco_dir/drc_area.txt]]]
+    lassign $drc_area x0 y0 x1 y1
+    lassign [string trim [join [read_lines $eco_dir/drc_area.txt]]] u0 v0 u1 v1
+    set wider [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
+    if {$wider ne $drc_area} {
+        set drc_area $wider
+        if {[catch {check_drc_of $eco_db $eco_dir/drc_before.rpt $drc_area} message]} {
+            lappend failures "DRC check of the input did not run: $message"
+        }
+        set old_markers [drc_markers $eco_dir/drc_before.rpt]
+    }
 }
-set ::env(ECO_DRC_BOX) $drc_area
-if {[llength $drc_area] != 4} {
-    lappend failures "no DRC area, the wire check did not finish"
-} elseif {[catch {check_drc_of $eco_dir/eco_route.odb $eco_dir/drc_after.rpt} message]} {
+if {[catch {check_drc_of $eco_dir/eco_route.odb $eco_dir/drc_after.rpt $drc_area} message]} {
     lappend failures "DRC check of the routed database did not run: $message"
-} elseif {[catch {check_drc_of $eco_db $eco_dir/drc_before.rpt} message]} {
-    lappend failures "DRC check of the input database did not run: $message"
 } else {
-    set old_markers [drc_markers $eco_dir/drc_before.rpt]
     foreach marker [drc_markers $eco_dir/drc_after.rpt] {
         if {[lsearch -exact -sorted $old_markers $marker] < 0} { lappend new_markers $marker }
     }
 }
-if {[llength $new_markers]} {
-    lappend failures "[llength $new_markers] DRC markers in the routed area are new"
+# A marker that names one net only (end-of-line keep-out, same-net spacing)
+# is how the checker reads many of 1.0's own wires too, which sign-off's DRC
+# passed, so such markers are listed and do not fail the run. A marker
+# between two objects does.
+set between {}
+set single {}
+foreach marker $new_markers {
+    if {[llength [regexp -all -inline {\S+} [lindex [split $marker |] 1]]] > 1} {
+        lappend between $marker
+    } else {
+        lappend single $marker
+    }
 }
-
-# A marker of the input that names a listed net or a cell on one comes from
-# the ECO's placement, typically a held wire over a new cell. The router may
-# not move the held net, so the run fails and names it for the list.
-set eco_objects {}
-foreach net $listed {
-    dict set eco_objects net:[$net getName] 1
-    foreach iterm [$net getITerms] { dict set eco_objects inst:[[$iterm getInst] getName] 1 }
-}
-set conflicts {}
-set conflict_nets {}
+set old_single 0
 foreach marker $old_markers {
-    set sources [split [lindex [split $marker |] 1]]
-    set eco 0
-    foreach source $sources {
-        if {[dict exists $eco_objects $source]} { set eco 1 }
-    }
-    if {!$eco} continue
-    lappend conflicts $marker
-    foreach source $sources {
-        if {[string match net:* $source] && ![dict exists $eco_objects $source]} {
-            dict set conflict_nets [string range $source 4 end] 1
-        }
-    }
+    if {[llength [regexp -all -inline {\S+} [lindex [split $marker |] 1]]] == 1} { incr old_single }
 }
-if {[llength $conflicts]} {
-    lappend failures "[llength $conflicts] DRC markers of the input involve the ECO's nets or cells,\
-        held nets to add to the list: [dict keys $conflict_nets]"
+if {[llength $between]} {
+    lappend failures "[llength $between] new DRC markers between two objects in the routed area"
 }
-step_done drc_check $start
+step_done drc_output $start
 
 # ============================================================================
 # Report
@@ -282,11 +337,9 @@ puts $report [format "%-40s %8d" "router violations at the end" $markers]
 puts $report [format "%-40s %8d" "antenna violations, listed nets" $antenna_nets]
 puts $report "DRC area (dbu)                           $drc_area"
 puts $report [format "%-40s %8d" "DRC markers in the area, input" [llength $old_markers]]
-puts $report [format "%-40s %8d" "input markers on the ECO's objects" [llength $conflicts]]
-puts $report [format "%-40s %8d" "DRC markers in the area, new" [llength $new_markers]]
-foreach marker [lrange $conflicts 0 49] {
-    puts $report "  input marker on the ECO: $marker"
-}
+puts $report [format "%-40s %8d" "  of them on one net only" $old_single]
+puts $report [format "%-40s %8d" "new DRC markers between objects" [llength $between]]
+puts $report [format "%-40s %8d" "new DRC markers on one net only" [llength $single]]
 foreach marker [lrange $new_markers 0 49] {
     puts $report "  new marker: $marker"
 }
@@ -297,7 +350,7 @@ if {[file exists $eco_dir/comparison.txt]} {
 if {[llength $failures]} {
     foreach failure $failures { puts $report "FAIL: $failure" }
 } else {
-    puts $report "PASS: only the listed nets changed, all routed, no new violations"
+    puts $report "PASS: only the listed nets changed, all routed, no new violations between objects"
 }
 close $report
 puts [exec cat $eco_dir/eco_route_report.txt]

@@ -32,8 +32,10 @@ global_route -verbose
 # ============================================================================
 
 set block [ord::get_db_block]
+# Names are taken as whitespace-separated words, since a Tcl list would
+# drop the backslashes of escaped bus bits.
 set handle [open $::env(ECO_NETS)]
-set names [regsub -all -line {#.*$} [read $handle] ""]
+set names [regexp -all -inline {\S+} [regsub -all -line {#.*$} [read $handle] ""]]
 close $handle
 set out [open $::env(ECO_GUIDES) w]
 set unguided {}
@@ -49,10 +51,10 @@ foreach name $names {
     foreach guide $guides {
         set box [$guide getBox]
         set via_layer [$guide getViaLayer]
-        puts $out [list $name [[$guide getLayer] getName] \
+        puts $out [join [list $name [[$guide getLayer] getName] \
             [expr {$via_layer eq "NULL" ? "-" : [$via_layer getName]}] \
             [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]]
     }
 }
 close $out

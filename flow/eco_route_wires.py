@@ -395,7 +395,7 @@ class Window:
 # other held nets become special nets with their shapes as special wires,
 # which the router treats as fixed obstacles at a fraction of the cost, but
 # without corner spacing. The listed nets lose any wire they still have.
-def scratch(source, nets_path, guides_path, margin_um, target_def, digest_path, fixed_path):
+def scratch(source, nets_path, guides_path, margin_um, target_def, digest_path, fixed_path, area_path):
     db, block = read_block(source)
     tech = db.getTech()
     write_digest(digest_path, digest_block(block))
@@ -420,6 +420,9 @@ def scratch(source, nets_path, guides_path, margin_um, target_def, digest_path, 
             rects.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
     rects = [(x0 - margin, y0 - margin, x1 + margin, y1 + margin) for x0, y0, x1, y1 in rects]
     window = Window(rects, 10 * block.getDbUnitsPerMicron())
+    with open(area_path, "w") as handle:
+        handle.write("%d %d %d %d\n" % (min(rect[0] for rect in rects), min(rect[1] for rect in rects),
+                                        max(rect[2] for rect in rects), max(rect[3] for rect in rects)))
 
     fixed = []
     special = 0

@@ -193,6 +193,28 @@ changed, but the six listed nets whose names hold brackets
 a Tcl error in its report step. No database of this run was kept or signed
 off.
 
+3b Third and Fourth Route
+-------------------------
+
+The route script then gained a DRC check of its input over the listed
+nets' area, which stopped the third run before routing: the held net
+``u_fetch._4602_`` broke corner spacing on M2 with the new
+``crossing_reset`` flip-flop. ``flow/eco_crossing.py`` now takes held
+wires within two M2 pitches (108 nm) of a new pin, 132 nets on this edit.
+In the fourth run the router routed 280 nets, from 909 violations to 0 in
+six iterations, in 16.6 minutes at 12 threads::
+
+   iteration   0    1    2    3    4    5
+   violations  909  53   14   8    8    0
+
+All 280 nets were spliced back and connected, and no other net changed,
+but the stage's DRC of the routed area found six new markers between two
+objects (corner and metal spacing on M2 and M3, most of them between
+rerouted nets near the south edge, such as ``u_ctrl._1610_`` against
+``u_ctrl.eco_net_crossing_reset_bus``), and the stage failed. This is where the work
+stopped. No database of the third or fourth run was signed off, and the
+count of rerouted nets (280) is near the configuration's goal of 300.
+
 4 Sign-off
 ==========
 

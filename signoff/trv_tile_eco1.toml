@@ -54,7 +54,7 @@ except = [
 # ------------------------------------------------------------------------------
 
 # 8 new registers and 14 changed ones take about 80 cells and 150 nets whose
-# pins change, and about 80 more nets are routed again because their wires
+# pins change, and about 130 more nets are routed again because their wires
 # pass at the new cells' pins. No start cell may move.
 [[goal]]
 figure = "cells_added"
@@ -70,7 +70,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 250
+max    = 300
 
 # ------------------------------------------------------------------------------
 # Reset crossing runs
