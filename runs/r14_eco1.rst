@@ -215,6 +215,16 @@ rerouted nets near the south edge, such as ``u_ctrl._1610_`` against
 stopped. No database of the third or fourth run was signed off, and the
 count of rerouted nets (280) is near the configuration's goal of 300.
 
+Outside make, the same route script ran on R14's edit with a narrower
+list: the 148 nets whose pins changed and the 12 held nets that the
+script's own input check named as shorting or crowding the new cells
+(``base[2]`` among them). The router went from 467 violations to 0 in six
+iterations, 160 nets were routed and connected, no other net changed, and
+the stage's DRC found no new marker between two objects (30 minutes at 4
+threads, 14.3 GB). That database was not signed off either. It shows that
+the list should be the nets that the input check names, not every held
+wire near a new pin.
+
 4 Sign-off
 ==========
 
