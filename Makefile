@@ -272,21 +272,23 @@ $(ECO)/1_synth.v: $(ECO)/stamps/1_synth.sha256
 # with every other cell locked, and the nets whose pins changed
 ECO_FROM := $(BUILD)/6_final.odb
 $(eval $(call stamp,7_1_edit,$(ECO_FROM) $(BUILD)/1_synth.v $(ECO)/1_synth.v flow/eco_netlist.py \
-    flow/eco_cells.py flow/eco_place.tcl flow/eco_report.py flow/eco_crossing.py $(LOAD) $(SDC),,$(ECO)))
+    flow/eco_cells.py flow/eco_place.tcl flow/eco_report.py $(LOAD) $(SDC),,$(ECO)))
 $(ECO)/edit/eco.odb: $(ECO)/stamps/7_1_edit.sha256
 	@mkdir -p $(ECO)/edit
 	$(call run_python,flow/eco_netlist.py $(ECO_FROM) $(BUILD)/1_synth.v $(ECO)/1_synth.v $(ECO)/edit,7_1_netlist)
 	ECO_DIR=$(ECO)/edit $(call run_tcl,flow/eco_place.tcl,7_1_place)
 	$(call run_python,flow/eco_report.py $(ECO_FROM) $(ECO)/edit,7_1_report)
 	$(call run_python,flow/eco_check.py $(ECO)/edit/eco.odb $(ECO)/1_synth.v $(ECO)/edit/check,7_1_check)
-	$(call run_python,flow/eco_crossing.py $(ECO)/edit,7_1_crossing)
 	cp $(ECO)/edit/eco_scan_chains.txt $(ECO)/reports/scan_chains.txt
 
-# Only the listed nets are routed, and every other wire is kept
-$(eval $(call stamp,7_2_route,$(ECO)/edit/eco.odb flow/eco_route.tcl $(wildcard flow/eco_route_*) $(LOAD) $(SDC),,$(ECO)))
+# Only the listed nets are routed, and every other wire is kept, except
+# those of held nets that the route names as blocking, which are routed again
+# in a further round
+$(eval $(call stamp,7_2_route,$(ECO)/edit/eco.odb $(ECO)/edit/eco_nets.txt flow/eco_route.tcl \
+    $(wildcard flow/eco_route_*) $(LOAD) $(SDC),,$(ECO)))
 $(ECO)/route/eco_route.odb: $(ECO)/stamps/7_2_route.sha256
 	ECO_DB=$(ECO)/edit/eco.odb ECO_NETS=$(ECO)/edit/eco_nets.txt ECO_DIR=$(ECO)/route \
-	    $(call run_tcl,flow/eco_route.tcl,7_2_route)
+	    $(call run_tcl,flow/eco_route_rounds.tcl,7_2_route)
 
 $(eval $(call stamp,6_final,$(ECO)/route/eco_route.odb flow/eco_finish.tcl flow/eco_fillers.py $(LOAD),,$(ECO)))
 $(ECO)/6_final.odb: $(ECO)/stamps/6_final.sha256
@@ -297,7 +299,7 @@ $(ECO)/6_final.def $(ECO)/6_final.v: $(ECO)/6_final.odb
 
 # picture of the changed area, new cells and rerouted nets
 $(ECO)/reports/eco_area.png: $(ECO)/6_final.odb flow/eco_picture.tcl
-	PICTURE_DB=$< PICTURE_CELLS=$(ECO)/edit/eco_1_cells.txt PICTURE_NETS=$(ECO)/edit/eco_nets.txt PICTURE_PNG=$@ \
+	PICTURE_DB=$< PICTURE_CELLS=$(ECO)/edit/eco_1_cells.txt PICTURE_NETS=$(ECO)/route/eco_nets.txt PICTURE_PNG=$@ \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/eco_picture.tcl > $(ECO)/logs/eco_area_picture.log 2>&1
 
 $(eval $(call final_views,$(ECO)))

@@ -303,20 +303,20 @@ diff -ruN a/tb/trv_tile_tb.sv b/tb/trv_tile_tb.sv
 +  endtask
 +
 +  // Latest time at which the slave may still answer ERROR for the resets of the round. rst
-+  // falls at most 2 Tc + D after rst_n rises, and the slave answers ERROR for at most
-+  // 6 Th + 3 D - 3 Tc after that (15.0 ns). A reset that comes while the confirmation of the
-+  // last one is still seen is owed, and its handshake runs only once the slave has seen the
-+  // end of rst, so the slave sees the end of the crossing's reset within 9 Tc + 9 Th + 5 D
-+  // after rst falls. After a fabric reset the slave needs its own release and one
-+  // confirmation.
++  // rises at most 2 Tc + D after rst_n falls, so 6 Tc - D or more before an 8-cycle rst_n
++  // rises, and the slave answers ERROR for at most 5 Tc + 6 Th + 3 D after rst rises. A reset
++  // that comes while the confirmation of the last one is still seen is owed, and its handshake
++  // starts only when the clk side sees that confirmation fall. The last crossing_reset fell at
++  // the latest where rst rose, so the slave answers ERROR for at most 7 Tc + 9 Th + 5 D after
++  // rst rises. After a fabric reset the slave needs its own release and one confirmation.
 +  function automatic realtime pair_window_end(input realtime hclk_max);
 +    realtime tc = real'(clk_low_ps + clk_high_ps) / 1000.0;
 +    realtime d  = CrossingDelay;
 +    realtime latest = 0.0;
 +    for (int p = 0; p < pair_mains; p++)
 +      if (pair_rise[p] - tc + 6 * hclk_max + 4 * d > latest) latest = pair_rise[p] - tc + 6 * hclk_max + 4 * d;
-+    if (pair_mains > 1 && pair_rise[1] + 11 * tc + 9 * hclk_max + 6 * d > latest)
-+      latest = pair_rise[1] + 11 * tc + 9 * hclk_max + 6 * d;
++    if (pair_mains > 1 && pair_rise[1] + tc + 9 * hclk_max + 6 * d > latest)
++      latest = pair_rise[1] + tc + 9 * hclk_max + 6 * d;
 +    if (pair_fabric && pair_hrise + 3 * tc + 5 * hclk_max + 3 * d > latest)
 +      latest = pair_hrise + 3 * tc + 5 * hclk_max + 3 * d;
 +    return latest;

@@ -12,6 +12,11 @@
 # (um round the new guides where held nets stay regular) to 1. The run exits
 # non-zero when a net outside the list changes, a listed net stays open, the
 # router leaves violations or its DRC check finds a new one between objects.
+# Held nets that block the route (named by the DRC check of the input, in the
+# router's last violations or in new markers of the DRC check of the output)
+# are written to ECO_DIR/release.txt, for eco_route_rounds.tcl to route them
+# in the next round. Listed nets that only meet each other in a new marker
+# are written to ECO_DIR/repair.txt.
 
 foreach name {ECO_DB ECO_NETS ECO_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -186,6 +191,9 @@ if {[llength $conflicts]} {
     foreach name [dict keys $conflict_nets] { puts $report "  $name" }
     foreach marker $conflicts { puts $report "  marker: $marker" }
     close $report
+    set release [open $eco_dir/release.txt w]
+    foreach name [dict keys $conflict_nets] { puts $release $name }
+    close $release
     puts [exec cat $eco_dir/eco_route_report.txt]
     exit 1
 }
@@ -221,6 +229,9 @@ if {$markers} {
         }
     }
     lappend failures "detailed route left $markers violations, held nets in them: [dict keys $blocking]"
+    set release [open $eco_dir/release.txt w]
+    foreach name [dict keys $blocking] { puts $release $name }
+    close $release
 }
 
 # The platform has no antenna rules, so every check must come out empty.
@@ -256,20 +267,39 @@ if {[run_step check {*}$wires check $eco_dir/before.tsv $eco_dir/eco_route.odb $
 # The router saw most held nets as special wires. The written database is
 # checked again in a fresh session, where every net is a regular net, over
 # the window and the listed wires. Only markers that the input lacks count.
+# A repair round compares with the input of the round that it repairs
+# (ECO_DRC_REFERENCE) over that round's area (ECO_DRC_AREA), so that a marker
+# left by that round never counts as old.
 set start [clock milliseconds]
 set new_markers {}
-if {[file exists $eco_dir/drc_area.txt]} {
-    lassign $drc_area x0 y0 x1 y1
-    lassign [string trim [join [read_lines $eco_dir/drc_area.txt]]] u0 v0 u1 v1
-    set wider [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
-    if {$wider ne $drc_area} {
-        set drc_area $wider
-        if {[catch {check_drc_of $eco_db $eco_dir/drc_before.rpt $drc_area} message]} {
-            lappend failures "DRC check of the input did not run: $message"
-        }
-        set old_markers [drc_markers $eco_dir/drc_before.rpt]
-    }
+set reference $eco_db
+if {[info exists ::env(ECO_DRC_REFERENCE)] && $::env(ECO_DRC_REFERENCE) ne ""} {
+    set reference [file normalize $::env(ECO_DRC_REFERENCE)]
 }
+set areas [list $drc_area]
+if {[file exists $eco_dir/drc_area.txt]} {
+    lappend areas [string trim [join [read_lines $eco_dir/drc_area.txt]]]
+}
+if {[info exists ::env(ECO_DRC_AREA)] && $::env(ECO_DRC_AREA) ne ""} {
+    lappend areas $::env(ECO_DRC_AREA)
+}
+set wider $drc_area
+foreach area $areas {
+    if {[llength $area] != 4} continue
+    lassign $wider x0 y0 x1 y1
+    lassign $area u0 v0 u1 v1
+    set wider [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
+}
+if {$wider ne $drc_area || $reference ne $eco_db} {
+    set drc_area $wider
+    if {[catch {check_drc_of $reference $eco_dir/drc_before.rpt $drc_area} message]} {
+        lappend failures "DRC check of the input did not run: $message"
+    }
+    set old_markers [drc_markers $eco_dir/drc_before.rpt]
+}
+set handle [open $eco_dir/drc_area_used.txt w]
+puts $handle $drc_area
+close $handle
 if {[catch {check_drc_of $eco_dir/eco_route.odb $eco_dir/drc_after.rpt $drc_area} message]} {
     lappend failures "DRC check of the routed database did not run: $message"
 } else {
@@ -294,8 +324,48 @@ set old_single 0
 foreach marker $old_markers {
     if {[llength [regexp -all -inline {\S+} [lindex [split $marker |] 1]]] == 1} { incr old_single }
 }
+# The router's pin access does not see a held wire over a new cell's pin,
+# so such a crossing shows only here, as a new short or spacing marker
+# between the held net and a listed one. The held nets in new markers are
+# named for the next round, as those of the router's last violations are.
 if {[llength $between]} {
     lappend failures "[llength $between] new DRC markers between two objects in the routed area"
+    set held_in_markers {}
+    foreach marker $between {
+        foreach source [regexp -all -inline {\S+} [lindex [split $marker |] 1]] {
+            if {[string match net:* $source] && ![info exists guided([string range $source 4 end])]} {
+                dict set held_in_markers [string range $source 4 end] 1
+            }
+        }
+    }
+    if {[dict size $held_in_markers]} {
+        set release [open $eco_dir/release.txt a]
+        foreach name [dict keys $held_in_markers] { puts $release $name }
+        close $release
+    }
+
+    # Markers between listed nets alone are named for a repair round, which
+    # routes those nets again with every other wire held.
+    set listed_in_markers {}
+    foreach marker $between {
+        set names {}
+        set others 0
+        foreach source [regexp -all -inline {\S+} [lindex [split $marker |] 1]] {
+            if {[string match net:* $source] && [info exists guided([string range $source 4 end])]} {
+                lappend names [string range $source 4 end]
+            } else {
+                incr others
+            }
+        }
+        if {!$others} {
+            foreach name $names { dict set listed_in_markers $name 1 }
+        }
+    }
+    if {[dict size $listed_in_markers]} {
+        set repair [open $eco_dir/repair.txt w]
+        foreach name [dict keys $listed_in_markers] { puts $repair $name }
+        close $repair
+    }
 }
 step_done drc_output $start
 

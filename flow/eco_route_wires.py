@@ -642,7 +642,24 @@ def digest(source, digest_path):
     write_instances(digest_path + ".insts", instance_rows(block))
 
 
-COMMANDS = {"scratch": scratch, "splice": splice, "check": check, "digest": digest}
+# A held net that the route cannot pass (its wire over a new cell's pins, or
+# in the way of a listed net) is released: its wire is destroyed in a copy of
+# the input, and the net is routed with the listed ones in the next round.
+def release(source, names_path, target):
+    db, block = read_block(source)
+    count = 0
+    for name in read_names(names_path):
+        net = block.findNet(name)
+        if net is None:
+            sys.exit("release: no net %s" % name)
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+            count += 1
+    odb.write_db(db, target)
+    print("released %d held nets" % count)
+
+
+COMMANDS = {"scratch": scratch, "splice": splice, "check": check, "digest": digest, "release": release}
 
 if __name__ == "__main__":
     if len(sys.argv) < 2 or sys.argv[1] not in COMMANDS:

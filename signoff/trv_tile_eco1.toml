@@ -54,8 +54,10 @@ except = [
 # ------------------------------------------------------------------------------
 
 # 8 new registers and 14 changed ones take about 80 cells and 150 nets whose
-# pins change, and about 130 more nets are routed again because their wires
-# pass at the new cells' pins. No start cell may move.
+# pins change, and sweep about 50 old gates, whose output nets sign-off counts
+# as rerouted too (R14: 199 for 148 routed nets). A few held nets whose wires
+# pass over the new cells' pins are routed again as well, allowed up to 40.
+# No start cell may move.
 [[goal]]
 figure = "cells_added"
 max    = 90
@@ -70,7 +72,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 300
+max    = 240
 
 # ------------------------------------------------------------------------------
 # Reset crossing runs
