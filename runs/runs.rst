@@ -57,7 +57,9 @@ figures are sign-off's, with extracted parasitics.
    R13   release run of 08a2ba7        final,     +12.55  0          +3.4     0          0     9,163        release_1_0
                                        sign-off
    R14   ECO 1 on the 1.0 database     ECO final, +11.61  0          +3.4     0          16    9,167        r14_eco1
-                                       sign-off                                           shorts
+                                       sign-off
+   R15   ECO 1 routed in rounds        ECO final, +11.06  0          +3.4     0          0     9,167        r15_eco1
+                                       sign-off
    ===== ============================= ========== ======= ========== ======== ========== ===== ============ =============
 
 The cell area is the synthesized standard-cell area before placement, and
@@ -86,4 +88,7 @@ commit 08a2ba7 from an empty build folder, and repeats R12 stage for stage.
 R14 rebuilt the 1.0 database with ``make final views THREADS=12`` from an
 empty build folder (stage for stage equal to R13), then ran ECO 1 by
 ``make eco`` stages on it, with the route stage finished by hand after its
-report step failed (``r14_eco1.rst`` section 3).
+report step failed (``r14_eco1.rst`` section 3). R15 ran ``make eco
+THREADS=12`` on commit 33a3108 on R14's 1.0 database, then ``make signoff
+THREADS=12 RECORD=1``, which found every 1.0 stage up to date and signed
+off both releases.
