@@ -274,6 +274,7 @@ ECO_FROM := $(BUILD)/6_final.odb
 $(eval $(call stamp,7_1_edit,$(ECO_FROM) $(BUILD)/1_synth.v $(ECO)/1_synth.v flow/eco_netlist.py \
     flow/eco_cells.py flow/eco_place.tcl flow/eco_report.py $(LOAD) $(SDC),,$(ECO)))
 $(ECO)/edit/eco.odb: $(ECO)/stamps/7_1_edit.sha256
+	@rm -rf $(ECO)/edit
 	@mkdir -p $(ECO)/edit
 	$(call run_python,flow/eco_netlist.py $(ECO_FROM) $(BUILD)/1_synth.v $(ECO)/1_synth.v $(ECO)/edit,7_1_netlist)
 	ECO_DIR=$(ECO)/edit $(call run_tcl,flow/eco_place.tcl,7_1_place)

@@ -291,6 +291,13 @@ The block is handed over as the views of Table 8.
                                            their regions
    ============ ========================== ==============================================
 
+Release 1.1 is handed over as the same files, written from the ECO's
+database. Its ports, pin shapes, pin order and outline equal those of 1.0,
+so a top floorplanned with 1.0 takes the 1.1 views in place of the 1.0
+ones. In run R15 the LEF abstract of 1.1 was identical to that of 1.0,
+while the Liberty views differ in area, arcs and pin capacitances, so the
+timing, parasitic and netlist views must all be taken from 1.1.
+
 Each Liberty view is written in a session that loads its corner alone,
 because a view written with several corners loaded takes the slow corner's
 clock-to-output. It is written from the functional constraints with the
