@@ -154,7 +154,10 @@ database. The release step was run again by hand with the same script
 version on the router's output (``routed.odb``), the comparison was
 repeated with the same result, and the later stages ran from there with
 ``make -o`` on the route stage. That step of the record is not a clean
-make run.
+make run. The script of that step is the ``release`` command of
+``flow/eco_route_wires.py`` at commit 493a419, which later commits replaced
+(the ``release`` command of commit 33a3108 does a different thing, and
+destroys the wires of held nets that block the route).
 
 The ECO was also tried two other ways on trial changes of the same size
 (an incremental global route with ``detailed_route`` on the whole
