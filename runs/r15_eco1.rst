@@ -126,7 +126,10 @@ Table 2 gives the figures of both releases from this run.
    Figure                       1.0           1.1 (ECO 1)
    ============================ ============= =============
    setup slack at SS            +12.55 ps     +11.06 ps
+   setup slack at FF            +219.4 ps     +220.5 ps
+   hold slack at SS             +13.45 ps     +10.56 ps
    hold slack at FF             +3.37 ps      +3.37 ps
+   static drop, VDD and VSS     1.62%, 2.38%  1.62%, 2.38%
    power                        78.22 mW      78.23 mW
    cells, synthesized           56,560        56,583
    cell area                    9,162.7 um2   9,166.9 um2
@@ -141,6 +144,11 @@ the enable of the clock gate ``u_fetch._10429_``), 1.49 ps shorter of
 margin in 1.1. Two ``u_fetch`` nets were routed again (``u_fetch._4602_``
 released, ``u_fetch._5428_`` with changed pins), and which wire costs the
 1.49 ps was not traced.
+
+Hold at SS fell by 2.9 ps on the path from the input ``ray_done_ready``
+to ``u_queues.done_credits_q[1]``, which the ECO did not touch. The new
+flip-flops load existing clock leaves, which can move other sinks' clock
+arrival, but the cause was not traced.
 
 The hand-off views of the ECO folder were read back with
 ``scripts/check_views.sh build/trv_tile_eco1`` (15 of 15 items passed).
