@@ -60,6 +60,8 @@ figures are sign-off's, with extracted parasitics.
                                        sign-off
    R15   ECO 1 routed in rounds        ECO final, +11.06  0          +3.4     0          0     9,167        r15_eco1
                                        sign-off
+   R16   release run of cdbabb5        ECO final, +11.06  0          +3.4     0          0     9,167        release_1_1
+                                       sign-off
    ===== ============================= ========== ======= ========== ======== ========== ===== ============ =============
 
 The cell area is the synthesized standard-cell area before placement, and
@@ -91,4 +93,6 @@ empty build folder (stage for stage equal to R13), then ran ECO 1 by
 report step failed (``r14_eco1.rst`` section 3). R15 ran ``make eco
 THREADS=12`` on commit 33a3108 on R14's 1.0 database, then ``make signoff
 THREADS=12 RECORD=1``, which found every 1.0 stage up to date and signed
-off both releases.
+off both releases. R16 is ``make
+signoff`` with 12 threads and ``RELEASE=1`` in a clean clone of commit
+cdbabb5 from an empty build folder.
