@@ -80,7 +80,7 @@ diff -ruN a/tb/trv_tile_tb.sv b/tb/trv_tile_tb.sv
      end
    end
  
-@@ -2935,6 +2967,12 @@
+@@ -2935,8 +2967,18 @@
        note($sformatf("CTRL write with rst_n low 8 cycles from %0d to 36 clk cycles after it is queued, %0d writes before: %s",
                       -14, writes, outcomes));
      end
@@ -92,8 +92,14 @@ diff -ruN a/tb/trv_tile_tb.sv b/tb/trv_tile_tb.sv
 +                   outcomes));
      ctrl_racing = 1'b0;
      set_enable(1'b0);
++
++    // a second rst_n pulse that comes while the confirmation of the first is still seen, so that
++    // its handshake is owed; ID reads through it must get ERROR once the slave sees the reset
++    owed_pair_rounds();
      tile_setup(moved);
-@@ -3234,6 +3272,541 @@
+     schedule_case(0, 0, 64, 0);
+     wait_quiet(100000);
+@@ -3234,6 +3276,565 @@
      reg_check(RegBase, base_value);
    endtask
  
@@ -208,6 +214,7 @@ diff -ruN a/tb/trv_tile_tb.sv b/tb/trv_tile_tb.sv
 +  logic    pair_gap    = 1'b0;
 +  logic    pair_done   = 1'b0;
 +  int      pair_refused;
++  string   pair_run = "resetpairs";
 +  int      pair_after;
 +  realtime pair_last_error;
 +  realtime pair_margin;
@@ -331,7 +338,7 @@ diff -ruN a/tb/trv_tile_tb.sv b/tb/trv_tile_tb.sv
 +    logic [31:0] first_value = base_before | 32'h1;
 +    logic [31:0] gap_value   = base_before | 32'h2;
 +    logic [31:0] last_value  = base_before | 32'h3;
-+    string       what = $sformatf("resetpairs: %s, %s %0d clk cycles ahead", pair_name(kind, gap),
++    string       what = $sformatf("%s: %s, %s %0d clk cycles ahead", pair_run, pair_name(kind, gap),
 +                                  access_kind(write_first), offset);
 +    realtime     hclk_max = 2.5 + hclk_jitter_ns;
 +    realtime     tc = real'(clk_low_ps + clk_high_ps) / 1000.0;
@@ -472,6 +479,29 @@ diff -ruN a/tb/trv_tile_tb.sv b/tb/trv_tile_tb.sv
 +    end
 +    reg_check(RegCtrl, 32'h0);
 +    finish_pass();
++  endtask
++
++  // A second rst_n pulse of 24 cycles, 4 to 6 cycles after the first rises, so that it comes
++  // while the first one's confirmation is still seen and its handshake is owed. A write or a read
++  // of BASE is in flight when the first begins, and ID reads run through both. For the mainreset
++  // run.
++  task automatic owed_pair_rounds();
++    string outcomes;
++    int    round = 0;
++    pair_run     = "mainreset";
++    pair_refused = 0;
++    for (int gap = 4; gap <= 6; gap++) begin
++      outcomes = "";
++      for (int write_first = 1; write_first >= 0; write_first--)
++        for (int offset = 0; offset <= 12; offset += 3) begin
++          pair_round(PairTwiceLong, gap, 1'(write_first), offset, round, outcomes);
++          round++;
++        end
++      note($sformatf("%s, write and read from 0 to 12 clk cycles ahead, first write after: %s",
++                     pair_name(PairTwiceLong, gap), outcomes));
++    end
++    note($sformatf("%0d accesses inside a reset got ERROR", pair_refused));
++    if (pair_refused == 0) fail("mainreset: no access came inside the second reset");
 +  endtask
 +
 +  // --------------------------------------------------------------------------
@@ -635,7 +665,7 @@ diff -ruN a/tb/trv_tile_tb.sv b/tb/trv_tile_tb.sv
    task automatic test_idle();
      logic [31:0] passes_before, passes_after, fills_before;
      logic [23:0] base_copy = 24'h7F0000;
-@@ -3639,6 +4212,9 @@
+@@ -3639,6 +4240,9 @@
        "idle":        test_idle();
        "regs":        test_regs();
        "workload":    test_workload();
