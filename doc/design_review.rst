@@ -224,8 +224,10 @@ findings.
    E2   moderate  With a second main reset right after a       The slave also sees ``rst`` through             run ``test=resetpairs``, which requires
                   handshake, the slave saw the reset 15.6 ns   ``reset_to_bus``, so it sees every main reset   ERROR from 6.8 ns after ``rst`` rises and
                   after ``rst`` rose (6.8 ns stated) and       within 6.8 ns, and the datasheet gives the      none after the stated bounds (two resets
-                  answered ERROR 21.9 ns after ``rst`` fell    bound for resets back to back.                  1, 4 and 12 cycles apart)
-                  (15.0 ns stated).
+                  answered ERROR 21.9 ns after ``rst`` fell    bound for resets back to back.                  1, 4 and 12 cycles apart), and in the
+                  (15.0 ns stated).                                                                            ECO's own bench run ``test=mainreset``
+                                                                                                               (two resets 4 to 6 cycles apart, the
+                                                                                                               second one owed)
    E3   minor     The synchronizer rule as first worded        Datasheet section 10.2 states it with D         bench synchronizer model (889 ps)
                   allowed capture one period later than the    including the first stage's setup time.
                   stated times assume.
@@ -235,7 +237,7 @@ findings.
                   ``hclk`` misses its one-cycle acknowledge    undone by the reset.
                   (also in 1.0).
    E5   serious   With ``reset_to_bus`` as the only view, a    The confirmation refers to ``crossing_reset``   run ``test=resetowed`` (fails on the
-                  short second reset whose ``crossing_reset``  alone, through ``crossing_reset_sync``, and    second revision, 14 of seeds 0 to 49
+                  short second reset whose ``crossing_reset``  alone, through ``crossing_reset_sync``, and     second revision, 14 of seeds 0 to 49
                   waited in ``reset_owed`` let the view fall   ``crossing_reset`` is a four-phase request of   with the bench's synchronizer model),
                   and rise again. The ``clk`` side ended the   its own. ``reset_to_bus`` only starts the       ECO extra bench
                   handshake on the confirmation of ``rst``, a  slave's ERROR answers early.
