@@ -143,12 +143,14 @@ The worst setup path at SS is 1.0's (``u_fetch.miss_address_q[10]`` to
 the enable of the clock gate ``u_fetch._10429_``), 1.49 ps shorter of
 margin in 1.1. Two ``u_fetch`` nets were routed again (``u_fetch._4602_``
 released, ``u_fetch._5428_`` with changed pins), and which wire costs the
-1.49 ps was not traced.
+1.49 ps was not traced in this run; R17 traced it to the new flip-flops'
+clock leaf (``release_1_1.rst`` section 5).
 
 Hold at SS fell by 2.9 ps on the path from the input ``ray_done_ready``
 to ``u_queues.done_credits_q[1]``, which the ECO did not touch. The new
 flip-flops load existing clock leaves, which can move other sinks' clock
-arrival, but the cause was not traced.
+arrival, but the cause was not traced in this run; R17 traced it to the
+reference pin of the input delay (``release_1_1.rst`` section 5).
 
 The hand-off views of the ECO folder were read back with
 ``scripts/check_views.sh build/trv_tile_eco1`` (15 of 15 items passed).

@@ -62,6 +62,8 @@ figures are sign-off's, with extracted parasitics.
                                        sign-off
    R16   release run of cdbabb5        ECO final, +11.06  0          +3.4     0          0     9,167        release_1_1
                                        sign-off
+   R17   release run of ed4ca21        ECO final, +11.06  0          +3.4     0          0     9,167        release_1_1
+                                       sign-off
    ===== ============================= ========== ======= ========== ======== ========== ===== ============ =============
 
 The cell area is the synthesized standard-cell area before placement, and
@@ -95,4 +97,6 @@ THREADS=12`` on commit 33a3108 on R14's 1.0 database, then ``make signoff
 THREADS=12 RECORD=1``, which found every 1.0 stage up to date and signed
 off both releases. R16 is ``make
 signoff`` with 12 threads and ``RELEASE=1`` in a clean clone of commit
-cdbabb5 from an empty build folder.
+cdbabb5 from an empty build folder. R17 is ``make signoff`` with 12 threads
+and ``RELEASE=1`` in a clean clone of commit ed4ca21 from an empty build
+folder.
