@@ -229,16 +229,21 @@ endef
 $(eval $(call final_views,$(BUILD)))
 
 # ============================================================================
-# ECO 1: reset handshake of the register crossing
+# ECO on a released database
 # ============================================================================
 
-# Release 1.0 stays as it is. The ECO patches a copy of its RTL and testbench,
-# synthesizes the copy, and edits the routed 1.0 database.
-ECO         := build/$(DESIGN)_eco1
-ECO_SOURCE  := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL     := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_TB      := tb/trv_tile_tb.sv $(wildcard tb/models/*.v) $(wildcard tb/unit/*)
+# A released database stays as it is. The ECO patches a copy of the RTL and
+# testbench with every patch in ECO_PATCH_DIR, synthesizes the copy, and
+# edits the routed start database ECO_FROM, whose synthesized netlist lies
+# beside it.
+ECO            ?= build/$(DESIGN)_eco
+ECO_FROM       ?= $(BUILD)/6_final.odb
+ECO_FROM_SYNTH ?= $(dir $(ECO_FROM))1_synth.v
+ECO_PATCH_DIR  ?= eco
+ECO_SOURCE     := $(ECO)/src
+ECO_PATCHES    := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
+ECO_RTL        := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_TB         := tb/trv_tile_tb.sv $(wildcard tb/models/*.v) $(wildcard tb/unit/*)
 
 $(ECO)/%: private FLOW_DIR := $(ECO)
 
@@ -246,12 +251,14 @@ $(ECO)/%: private FLOW_DIR := $(ECO)
 
 eco-source: $(ECO_SOURCE)/design.json
 eco-synth:  $(ECO)/1_synth.v
-eco:        $(ECO)/6_final.odb $(ECO)/6_final.gds $(ECO)/reports/6_final.png $(ECO)/reports/eco_area.png
+eco:        $(ECO)/6_final.odb $(ECO)/6_final.gds $(ECO)/reports/6_final.png $(ECO)/reports/eco_area.png \
+            $(ECO)/2_floorplan.odb
 eco-views:  $(ECO)/handoff/stamp
 
 # patched copy and its design file
 $(eval $(call stamp,0_source,$(RTL_FILES) $(ECO_TB) design.json $(ECO_PATCHES),,$(ECO)))
 $(ECO_SOURCE)/design.json: $(ECO)/stamps/0_source.sha256
+	@test -n "$(ECO_PATCHES)" || { echo "no patches in $(ECO_PATCH_DIR)/"; exit 1; }
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb $(ECO_SOURCE)/
@@ -270,13 +277,12 @@ $(ECO)/1_synth.v: $(ECO)/stamps/1_synth.sha256
 
 # Netlist edit from the changed registers' cones, placement of the new cells
 # with every other cell locked, and the nets whose pins changed
-ECO_FROM := $(BUILD)/6_final.odb
-$(eval $(call stamp,7_1_edit,$(ECO_FROM) $(BUILD)/1_synth.v $(ECO)/1_synth.v flow/eco_netlist.py \
+$(eval $(call stamp,7_1_edit,$(ECO_FROM) $(ECO_FROM_SYNTH) $(ECO)/1_synth.v flow/eco_netlist.py \
     flow/eco_cells.py flow/eco_place.tcl flow/eco_report.py $(LOAD) $(SDC),,$(ECO)))
 $(ECO)/edit/eco.odb: $(ECO)/stamps/7_1_edit.sha256
 	@rm -rf $(ECO)/edit
 	@mkdir -p $(ECO)/edit
-	$(call run_python,flow/eco_netlist.py $(ECO_FROM) $(BUILD)/1_synth.v $(ECO)/1_synth.v $(ECO)/edit,7_1_netlist)
+	$(call run_python,flow/eco_netlist.py $(ECO_FROM) $(ECO_FROM_SYNTH) $(ECO)/1_synth.v $(ECO)/edit,7_1_netlist)
 	ECO_DIR=$(ECO)/edit $(call run_tcl,flow/eco_place.tcl,7_1_place)
 	$(call run_python,flow/eco_report.py $(ECO_FROM) $(ECO)/edit,7_1_report)
 	$(call run_python,flow/eco_check.py $(ECO)/edit/eco.odb $(ECO)/1_synth.v $(ECO)/edit/check,7_1_check)
@@ -302,6 +308,10 @@ $(ECO)/6_final.def $(ECO)/6_final.v: $(ECO)/6_final.odb
 $(ECO)/reports/eco_area.png: $(ECO)/6_final.odb flow/eco_picture.tcl
 	PICTURE_DB=$< PICTURE_CELLS=$(ECO)/edit/eco_1_cells.txt PICTURE_NETS=$(ECO)/route/eco_nets.txt PICTURE_PNG=$@ \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/eco_picture.tcl > $(ECO)/logs/eco_area_picture.log 2>&1
+
+# The project checks read the floorplan of the start's folder.
+$(ECO)/2_floorplan.odb: $(dir $(ECO_FROM))2_floorplan.odb
+	ln -sfn $(abspath $<) $@
 
 $(eval $(call final_views,$(ECO)))
 
@@ -334,35 +344,22 @@ model:
 bench:
 	signoff run signoff/trv_tile.toml --only design,bench --out build/signoff-bench
 
-# Every result from a clean checkout to the hand-off views of release 1.0
-# and of its ECO, then sign-off of both and the project checks on both
-# databases side by side. Any of them failing fails the target. The ECO's
-# folder holds no placement stage of its own, so its checks are those of
-# synthesis and of the final layout. RECORD=1 writes the run's figures to
-# runs/signoff.csv. RELEASE=1 adds the release bars, under which nothing may
-# be open and the figures are compared with that record, so the two go in
-# runs of their own.
-ECO_CHECKS := scan_shift_final four_state_synth four_state_final idle_power_final \
-              slvt_share_final slices_final outline_final
+# Every result from a clean checkout to the hand-off views, then sign-off
+# with the project checks beside it. Either failing fails the target.
+# RECORD=1 writes the run's figures to runs/signoff.csv. RELEASE=1 adds the
+# release bars, under which nothing may be open and the figures are compared
+# with that record, so the two go in runs of their own.
 SIGNOFF_FLAGS = $(if $(RELEASE),--release,$(if $(RECORD),--record))
-
-$(ECO)/2_floorplan.odb: $(BUILD)/2_floorplan.odb
-	ln -sfn $(abspath $<) $@
 
 signoff:
 	$(MAKE) synth floorplan place cts route final views
-	$(MAKE) eco eco-views $(ECO)/2_floorplan.odb
 	@mkdir -p build/checks
 	scripts/project_checks.sh $(BUILD) > build/checks/summary.txt 2>&1 & checks=$$!; \
-	scripts/project_checks.sh $(ECO) $(ECO_CHECKS) > build/checks/summary_eco1.txt 2>&1 & eco_checks=$$!; \
 	status=0; \
 	signoff run signoff/trv_tile.toml -D build=$(BUILD) --out build/signoff/full -j $(THREADS) \
 	    $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/trv_tile_eco1.toml -D build=$(ECO) -D release=$(BUILD) --out build/signoff/eco1 \
-	    -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$checks || status=1; \
-	wait $$eco_checks || status=1; \
-	cat build/checks/summary.txt build/checks/summary_eco1.txt; \
+	cat build/checks/summary.txt; \
 	exit $$status
 
 clean-flow:
@@ -372,22 +369,18 @@ clean-flow:
 # Continuous integration
 # ============================================================================
 
-# Function checks on the RTL and on the ECO's patched copy, then the flow
-# through global placement, its early sign-off and the floorplan check with
-# its fault input. Synthesis and placement run beside the function checks,
-# since neither reads the other.
-ci: eco-source
+# Function checks on the RTL, then the flow through global placement, its
+# early sign-off and the floorplan check with its fault input. Synthesis and
+# placement run beside the function checks, since neither reads the other.
+ci:
 	python3 -m unittest discover -s model
 	tb/unit/run_box.sh
 	tb/unit/run_ctrl.sh
-	tb/unit/run_ctrl.sh $(ECO_SOURCE)/rtl build/ctrl_eco1/obj
 	@mkdir -p build/ci
 	$(MAKE) gpl > build/ci/gpl.log 2>&1 & place=$$!; \
 	status=0; \
 	signoff run signoff/trv_tile.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out build/ci/function || status=1; \
-	signoff run signoff/trv_tile_eco1.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
-	    --out build/ci/eco1_function || status=1; \
 	wait $$place || { tail -n 40 build/ci/gpl.log; status=1; }; \
 	exit $$status
 	signoff run signoff/trv_tile.toml --early $(BUILD)/3_1_gpl.odb -j $(THREADS) --out build/ci/early

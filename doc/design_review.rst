@@ -249,3 +249,48 @@ findings.
                   confirm``) keeps X until the first access,   (100,000 random starts in the review model).
                   which the slave then takes on an X decode.   Datasheet section 10.1 says so.
    ==== ========= ============================================ =============================================== ==========================================
+
+7 Release 1.2 Plan Review
+=========================
+
+The plan for release 1.2 (power and area recovery with a designed clock
+tree, at the frequency, outline and pins of 1.1, on the 1.1 function with
+its testbench locked) was reviewed once against the requirements, the
+locked limits and the released project. Table 7 lists the findings, each
+with its failing case and the fix now in the plan.
+
+.. table:: Table 7. Findings of the release 1.2 plan review
+
+   ==== ========= ============================================ =============================================== ==========================================
+   ID   Severity  Failing case                                 Fix                                             Covered by
+   ==== ========= ============================================ =============================================== ==========================================
+   P1   serious   With ECO 1's patches applied to ``rtl/`` and The fold removed both patches, ECO 1's targets  CI run of the fold's commit, with the
+                  ``tb/``, ``make ci`` still copied the tree   and its configuration, and moved its eleven     ``lock`` check passing
+                  and applied every patch in ``eco/`` again,   reset crossing runs and its crossing entries
+                  so ``patch`` stopped CI before any check.    into ``signoff/trv_tile.toml``.
+                  The main configuration also lacked the
+                  crossing entries of the reset handshake.
+   P2   serious   The gate models of ``tb/gate/`` cover the L  Power is recovered by downsizing and by fewer   project checks on the 1.2 final netlist
+                  and SL cells only. A power recovery that     repair buffers, in LVT and SLVT. Leakage is a
+                  swapped cells to RVT would fail the scan     small part of power at TT, where power is
+                  shift, four-state and idle power checks, and judged.
+                  the locked testbench cannot change.
+   P3   serious   A goal still pending after three attempts    ``make signoff RECORD=1`` renews the record     release record of 1.2
+                  fails ``--release``, and a 3% cut moves      before the release run. A goal that stays
+                  power past the record check's 2% of          missed is released by ``make signoff`` without
+                  ``runs/signoff.csv``.                        the release bars, ending SIGNOFF OPEN with only
+                                                               that row open, and the README says so.
+   P4   serious   Clocking the input-port registers early was  No early clocking. The hold target is set by    hold cells by class in each 1.2 run record
+                  taken as untried. Run R12's trial did it:    class: the input-port class stays, the register
+                  826 of 843 misses stayed, the worst at -53.0 and scan-input classes must at least halve, and
+                  ps, hold cells fell 6.5% and skew at SS rose the datasheet derives before the run what the
+                  to 57.1 ps. With the minimum input delay at  new latency leaves of each.
+                  0 ps, the port window cannot give those
+                  registers 30 to 55 ps.
+   P5   serious   A ``[frozen]`` start from 1.1 does not exist 1.1's LEF is committed with its generator and   comparison in the 1.2 release run; README
+                  in a clean checkout that builds only 1.2,    compared with 1.2's, by ``[[rebuilt]]`` where   section 5
+                  and 1.0 or 1.1 rebuilt beside the lock fails the whole LEF can be equal, or else by a
+                  the ``lock`` check, since the locked bench   project check of outline, pins and pin order.
+                  is now the folded 1.1 bench.                 The README rebuilds old releases in a clone
+                                                               with no lock folder beside it.
+   ==== ========= ============================================ =============================================== ==========================================

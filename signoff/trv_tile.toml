@@ -17,6 +17,47 @@ odb   = "$build/6_final.odb"
 gds   = "$build/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Goals of release 1.2, 3% below release 1.1 (run R17)
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"                 # 78.23 mW in 1.1
+max    = 75.9
+
+[[goal]]
+figure = "cell_area_um2"            # 9,166.9 um2 in 1.1
+max    = 8890
+
+# ------------------------------------------------------------------------------
+# Reset crossing runs
+# ------------------------------------------------------------------------------
+
+# Sign-off's synchronizer samples exactly at the edge. hclk cycles lengthened
+# by up to 2 D (1.778 ns) stand in for late captures on the hclk side, since
+# each moves an hclk capture and the next hclk launch one crossing delay
+# later, and resetowed also lengthens one clk cycle for the clk side. Every
+# period stays at least its nominal length. resetrace puts the request at the
+# worst point of datasheet section 10.2, resetpairs pairs resets of both
+# domains, and resetowed replays review findings E1 and E5.
+[[extra_bench]]
+top       = "trv_tile_tb"
+files     = ["tb/trv_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = [
+    "+test=resetrace",
+    "+test=resetpairs",
+    "+test=resetowed",
+    "+test=resetpairs +hclk_jitter_ns=1.778 +seed=1",
+    "+test=mainreset +hclk_jitter_ns=1.778 +seed=1",
+    "+test=mainreset +hclk_jitter_ns=1.778 +seed=2",
+    "+test=mainreset +hclk_jitter_ns=1.778 +seed=3",
+    "+test=mainreset +hclk_jitter_ns=1.778 +seed=4",
+    "+test=fabricreset +hclk_jitter_ns=1.778 +seed=1",
+    "+test=fabricreset +hclk_jitter_ns=1.778 +seed=2",
+    "+test=fabricreset +hclk_jitter_ns=1.778 +seed=3",
+]
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
@@ -28,15 +69,15 @@ reason = "both resets are asserted asynchronously and synchronized in their own 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ctrl.request", "u_ctrl.acknowledge"]
+from   = ["u_ctrl.request", "u_ctrl.acknowledge", "u_ctrl.reset_confirm"]
 modes  = ["func"]
-reason = "four-phase register handshake, each direction through a two-flop synchronizer"
+reason = "four-phase register handshake and the reset confirmation, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_ctrl.bus_reset_sync.hold_stage", "u_ctrl.main_reset_sync.hold_stage"]
+from   = ["u_ctrl.bus_reset_sync.hold_stage", "u_ctrl.reset_to_bus", "u_ctrl.crossing_reset"]
 modes  = ["func"]
-reason = "each side also resets while the other domain is in reset, through a synchronizer of its own"
+reason = "each side also resets while the other domain is in reset, through a synchronizer of its own, and the main side's reset and its handshake request each have one"
 
 [[crossing]]
 scheme = "qualified"
@@ -49,4 +90,3 @@ scheme = "qualified"
 from   = ["u_ctrl.held_rdata", "u_ctrl.held_error"]
 modes  = ["func"]
 reason = "loaded by the clk side with the rising acknowledge and held until the request falls, taken on the synchronized acknowledge"
-

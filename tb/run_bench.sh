@@ -10,6 +10,7 @@ build=${BENCH_BUILD:-$root/build/tb}
 rtl=${BENCH_RTL:-rtl}
 sync=${BENCH_SYNC:-model}
 seed=${BENCH_SEED:-0}
+args=${BENCH_ARGS:-}
 runs=(directed random stalls thrash hits reuse rebase mainreset fabricreset idle regs workload)
 if [ $# -gt 0 ]; then
   runs=("$@")
@@ -75,7 +76,7 @@ total=0
 for test in "${runs[@]}"; do
   log=$build/run.$test.log
   start=$(date +%s.%N)
-  "$build/obj/bench" +verilator+seed+1 "+test=$test" "+seed=$seed" +period_ns=0.889 > "$log" 2>&1
+  "$build/obj/bench" +verilator+seed+1 "+test=$test" "+seed=$seed" $args +period_ns=0.889 > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
