@@ -1000,64 +1000,130 @@ moved toward any hot spot.
 12 Clock Structure
 ==================
 
-``clk`` enters on the south edge next to the clock-root region, where the
-nine root clock gates of section 10.3 and their shared enable flip-flop are
-placed. Each gate drives one lane band, the merge column, the fetch
-pipeline or the advance pipeline, so a gated branch serves one region. The
-queues, scheduler and control unit take the ungated root clock, on which
-the fine gates of section 10.3 hang. The six SRAMs take their clock from a
-branch of their own that leaves the clock pin beside the root buffer, with
-one buffer beside each SRAM's clock pin. ``hclk`` serves only the control
-unit's 74 flip-flops next to the AHB pins.
+``clk`` enters on the south edge next to the clock-root region. One buffer
+beside the pin drives twelve root cells in that region, so that every
+branch of the tree starts at the pin. The root cells are the nine root
+clock gates of section 10.3, a free root buffer for the ungated registers,
+a fine root buffer for the fine gates, and a bank root buffer for the three
+fine gates of wide banks (the two skid entries and the fill response
+register, 256 to 280 registers each). Each root gate drives one lane band,
+the merge column, the fetch pipeline or the advance pipeline through a
+trunk and a tree of its own. The six SRAMs take their clock from a branch
+of their own that leaves the clock pin beside the top buffer. ``hclk``
+serves only the control unit's 77 clock pins next to the AHB pins, and its
+ungated registers hang on a buffer beside its one fine gate.
+
+Release 1.1 had the same root gates with one tree builder run over all
+other sinks. The builder put that tree's root at the middle of the block,
+so each root gate's branch ran there and back, and it padded the ungated
+registers with eleven delay buffers in series to meet the fine gates'
+subtrees. Release 1.2 builds the branches from the pin as above.
 
 12.1 Targets
 ------------
 
 The port budgets of section 2 count from the mean clock arrival of the
 registers, so every register on a port path must lie within 5% of the
-period of that mean, 44.45 ps, at every corner. The tree is built to 20 ps
-on estimated wires. The remaining 24 ps cover the estimate's error against
-extraction, which was 4.4 ps standard deviation and at most 11 ps for the
-mean of a branch on run R9's routed tree. The 5% derates cost a path about
-a tenth of the latency below the point its two clocks share, so the mean
-register arrival at SS is held near 420 ps, where a path between two root
-gates' branches loses about 30 ps. The SRAMs take their clock 60 ps before
-the mean at FF, so that their 50 ps input hold needs no buffers.
+period of that mean, 44.45 ps, at every corner. The 5% derates cost a hold
+path between two branches about a tenth of the latency below the point its
+two clocks share, so the mean register arrival is held low. Table 21 gives
+the targets of release 1.2 beside the release 1.1 figures. The SRAMs take
+their clock 60 ps before the mean at FF, so that their 50 ps input hold
+needs no buffers.
+
+.. table:: Table 21. Clock targets
+
+   =============================== ============== ===============
+   Figure                          Release 1.1    Target of 1.2
+   =============================== ============== ===============
+   Mean register arrival at SS     437.6 ps       at most 300 ps
+   Tree skew at SS                 48.7 ps        at most 50 ps
+   Port registers from the mean    26.6 ps        at most 44.45 ps
+   SRAM lead at FF                 58 to 68 ps    60 ps
+   =============================== ============== ===============
+
+The 1.1 figures are sign-off's on run R12, which release 1.1 keeps, and a
+rebuild of its release commit measured the same (run R18).
 
 12.2 Construction
 -----------------
 
 Clock wires are estimated at 19.8 ohm/um and 0.098 fF/um, the fit to the
-extracted arrivals of run R9. The tree builder makes the tree with the root
-gates held at the clock root. Each root gate's branch is then delayed by
-buffers ahead of the gate until its mean is within half a 20 ps step of the
-free tree's. A fine gate whose registers are more than half a step from the
-mean gets a buffer ahead of its clock pin when early, or is fed from one
-level higher when late. The SRAM branch is delayed until its last SRAM
-reaches the target, and each earlier SRAM then gets buffers ahead of its
-own tap. Nets that drive only tree cells carry twice the usual spacing.
+extracted arrivals of run R9. The root cells are placed beside the root
+gates before the tree is built. The tree builder then builds one tree for
+each root cell's net, and its own latency balance is left off, since it
+pads every branch to the slowest one that it estimates. The top buffer
+drives the root cells directly, without the builder's second level.
 
-12.3 Measured Tree
+The fine-gated registers sit below a gate and its two-level subtree, and
+arrive last. They set the target. A fine gate whose registers arrive more
+than half a 20 ps step before the fine-gated mean gets a buffer ahead of
+its clock pin. Each other root cell whose registers arrive early on average
+gets buffers ahead of it until its mean is within half a step of the
+target. A tree buffer whose leaves arrive more than 20 ps after the mean is
+fed from one level higher. The SRAM branch runs a 200 um trunk with a
+repeater halfway to a buffer at the middle of the SRAM clock pins, which
+drives one buffer beside each SRAM's clock pin, and is delayed where it
+reaches the SRAMs before the target. Nets that drive only tree cells carry
+twice the usual spacing.
+
+12.3 Latency and Hold
+---------------------
+
+A hold check between two registers takes the launch clock 5% early and the
+capture clock 5% late, less the pessimism removed on the path they share.
+When every clock latency scales by a ratio, so do the derates and the
+removal, while data delays stay. Table 22 applies this to the 1,482 hold
+misses before repair of release 1.1's tree (run R18, same as R11), with a
+clock-to-output delay of 33 ps at FF taken off each register's launch
+arrival, for the ratio of the tree trial's mean at FF to 1.1's (165.9 ps
+against 256.4 ps on estimated wires, 0.647). The figures come from
+``scripts/hold_scaling.py`` on the misses that ``scripts/hold_paths.tcl``
+writes. They are estimates, since the new tree's skews between branches
+are not those of 1.1 scaled.
+
+.. table:: Table 22. Hold misses at FF before repair, by class
+
+   ============== ============== ============================= ==============
+   Class          Release 1.1    Derived for 1.2, ratio 0.647  Target of 1.2
+   ============== ============== ============================= ==============
+   Input port     841, -55.6 ps  785, -36.6 ps                 stays
+   Register       382, -29.2 ps  28, -10.3 ps                  at most 191
+   Scan input     259, -46.7 ps  125, -23.5 ps                 at most 129
+   ============== ============== ============================= ==============
+
+The input-port class stays, since the minimum input delay is 0 ps at the
+mean and the skid buffer and fill response registers have almost no path
+(run R12's trial). The register class comes mostly from paths between the
+fine-gated queue entries and the root gates' pipelines, whose difference
+in latency shrinks with the latency. The scan-input class comes from chain
+neighbours in different branches, with little shared path.
+
+12.4 Measured Tree
 ------------------
 
-Table 21 gives the register clock arrivals of run R12 as sign-off measures
-them on the final layout, with the derates of the SDC. The SRAMs take their
-clock 58 to 68 ps before the mean at FF (after the tree, estimated wires).
+Table 23 gives the register clock arrivals of release 1.1 as sign-off
+measures them on the final layout of run R12, and those of the 1.2 tree
+trial T13 of run R19 after the tree stage, on estimated wires. Release 1.2
+has not been routed yet.
 
-.. table:: Table 21. Clock arrivals of ``clk``, run R12, sign-off
+.. table:: Table 23. Clock arrivals of ``clk``
 
-   ======== ============== ================ ============================
-   Corner   Mean arrival   Tree skew        Port registers, worst offset
-   ======== ============== ================ ============================
-   SS       437.6 ps       48.7 ps          26.6 ps
-   TT       327.4 ps       --               23.6 ps
-   FF       267.6 ps       --               22.6 ps
-   ======== ============== ================ ============================
+   ======== ============================== ==============================
+   Corner   1.1, R12, sign-off             1.2, R19 trial T13, tree stage
+   ======== ============================== ==============================
+   SS       437.6 ps mean, 48.7 ps skew,   273.1 ps mean, 62.6 ps skew,
+            port registers 26.6 ps         port registers 42.7 ps
+   FF       267.6 ps mean, port registers  165.9 ps mean, 54.8 ps skew,
+            22.6 ps                        port registers 36.7 ps
+   ======== ============================== ==============================
 
-The skew is sign-off's figure at SS; the flow's own report gives 43.7 ps at
-FF. ``hclk`` arrives at 120.9 ps at SS, with its port registers within
-8.8 ps of the mean. The clock slew at the flip-flops is at most 42.2 ps at
-TT.
+In release 1.1 the SRAMs take their clock 58 to 68 ps before the mean at FF
+and ``hclk`` arrives at 120.9 ps at SS, with its port registers within
+8.8 ps of the mean. In trial T13 the SRAMs lead by 44 to 50 ps, short of
+the 60 ps target, and ``hclk`` arrives at 124.9 ps with 6.9 ps of skew.
+The trial's skew comes from the fill response register's subtree (up to
+315.8 ps), and both misses are open work of release 1.2.
 
 13 Verification
 ===============

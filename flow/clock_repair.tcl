@@ -48,6 +48,8 @@ if {[slvt_share] > $slvt_limit} {
 # takes them, since one replaces about two and a half BUFx2 at FF.
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $delay_cells
+write_hold_classes $reports_dir/4_cts_hold_before.txt
+puts [exec cat $reports_dir/4_cts_hold_before.txt]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
 set_dont_use $delay_cells
 global_connect
@@ -72,4 +74,6 @@ check_constrained
 
 estimate_parasitics -placement
 write_stage_report 4_cts
+write_cell_kinds $reports_dir/4_cts_cell_kinds.txt
+puts [exec cat $reports_dir/4_cts_cell_kinds.txt]
 write_db $build_dir/4_cts.odb

@@ -30,45 +30,8 @@ foreach inst [$block getInsts] {
 puts "[llength $macro_clocks] SRAM clock pins taken off the tree"
 
 # ============================================================================
-# Clock tree
+# Free root
 # ============================================================================
-
-# The root gates and their enable flop stay beside the clock pin, where the
-# floorplan put them. The tree builder moves a gate that is not fixed to the
-# middle of its loads, 120 um into its lane.
-foreach inst [[$block findGroup clock_root] getInsts] {
-    $inst setPlacementStatus FIRM
-}
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -sink_clustering_enable -dont_use_dummy_load -apply_ndr none -repair_clock_nets
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# ============================================================================
-# SRAM clock taps
-# ============================================================================
-
-# The SRAMs hang on one branch of their own, so that their pin loads do not
-# slow a half of the register tree, and each SRAM has a buffer beside its
-# clock pin.
-proc arrival_ff {pin} {
-    sta::worst_slack_cmd max
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    return [expr {[dict get $times clk ff] * 1e12}]
-}
-
-# Nets behind a clock gate stop with it, so only the free tree is a candidate.
-proc behind_gate {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return 0 }
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
-        set net [[$inst findITerm A] getNet]
-    }
-    error "clock net [$net getName] is deeper than 64 buffers"
-}
 
 proc place_cell {inst x y} {
     set block [ord::get_db_block]
@@ -93,15 +56,169 @@ proc add_buffer {master name input} {
     return $buffer
 }
 
+# The ungated registers hang on one buffer beside the root gates, so that
+# the clock pin drives only cells in the clock root. The builder then puts
+# its top tree there, and every branch starts at the pin. With the sinks
+# spread over the die, the top tree's root lands in the middle of the block
+# and each gated branch runs there and back.
+set clock_net [$block findNet clk]
+set root_gates {}
+foreach inst [[$block findGroup clock_root] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend root_gates $inst }
+}
+set free_root [add_buffer $free_root_cell clkbuf_free_root $clock_net]
+set free_net [[$free_root findITerm Y] getNet]
+set moved 0
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $free_root || [lsearch -exact $root_gates $inst] >= 0} continue
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $free_net
+    incr moved
+}
+set sum_x 0
+set sum_y 0
+foreach gate $root_gates {
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+place_cell $free_root [expr {$sum_x / [llength $root_gates]}] [expr {$sum_y / [llength $root_gates]}]
+[$block findGroup clock_root] addInst $free_root
+puts "$moved sinks moved from clk to [$free_net getName]"
+
+# The fine gates get a root buffer of their own beside it. Hung on the free
+# tree, a fine gate sits below five levels built for 1,161 registers, and
+# its registers arrive about 90 ps after the ungated ones at SS. A tree of
+# 71 gates alone is two levels shallower.
+set fine_root [add_buffer $free_root_cell clkbuf_fine_root $clock_net]
+set fine_net [[$fine_root findITerm Y] getNet]
+set fine_gates 0
+foreach iterm [$free_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match ICG* [[$inst getMaster] getName]]} continue
+    $iterm disconnect
+    $iterm connect $fine_net
+    incr fine_gates
+}
+place_cell $fine_root [expr {$sum_x / [llength $root_gates] + 2 * $dbu}] [expr {$sum_y / [llength $root_gates]}]
+[$block findGroup clock_root] addInst $fine_root
+puts "$fine_gates fine gates moved to [$fine_net getName]"
+
+# A fine gate of a wide bank (the skid entries and the fill response, 256 to
+# 280 registers) needs a subtree of four levels, which under the fine tree
+# puts its registers 50 to 90 ps after the mean. These gates hang on a third
+# root buffer, like the root gates.
+set bank_root [add_buffer $free_root_cell clkbuf_bank_root $clock_net]
+set bank_net [[$bank_root findITerm Y] getNet]
+set banks 0
+foreach iterm [$fine_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} continue
+    set registers 0
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} { incr registers }
+    }
+    if {$registers <= $fine_gate_bank_limit} continue
+    $iterm disconnect
+    $iterm connect $bank_net
+    incr banks
+}
+place_cell $bank_root [expr {$sum_x / [llength $root_gates] + 4 * $dbu}] [expr {$sum_y / [llength $root_gates]}]
+[$block findGroup clock_root] addInst $bank_root
+puts "$banks fine gates of wide banks moved to [$bank_net getName]"
+
+# hclk has one fine gate. Its 53 ungated registers hang on a buffer beside
+# it, so that both branches start at the hclk pin with one cell each.
+set bus_net [$block findNet hclk]
+set bus_root [add_buffer $free_root_cell clkbuf_bus_root $bus_net]
+set bus_free [[$bus_root findITerm Y] getNet]
+set bus_gate ""
+foreach iterm [$bus_net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $bus_root || ![$iterm isInputSignal]} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set bus_gate $inst
+        continue
+    }
+    $iterm disconnect
+    $iterm connect $bus_free
+}
+lassign [$bus_gate getLocation] x y
+place_cell $bus_root [expr {$x + 2 * $dbu}] $y
+
 # ============================================================================
-# Root gate branches
+# Clock tree
 # ============================================================================
 
-# The tree builder balances the free registers against the subtrees of the
-# fine gates, but leaves the branches of the root gates, which stand at the
-# clock pin, about 60 ps early at SS. Each root gate whose registers arrive
-# early on average gets buffers ahead of its clock pin, one at a time, until
-# its mean is within half a step of the others'.
+# The root gates and their enable flop stay beside the clock pin, where the
+# floorplan put them. The tree builder moves a gate that is not fixed to the
+# middle of its loads, 120 um into its lane. The builder's own latency
+# balance is off, since it pads every branch to the slowest one that it
+# estimates (47 delay buffers, 378 ps mean at SS in the first trial), and the
+# branches are balanced below against the fine-gated registers instead.
+foreach inst [[$block findGroup clock_root] getInsts] {
+    $inst setPlacementStatus FIRM
+}
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_enable -dont_use_dummy_load -apply_ndr none -repair_clock_nets \
+    -no_insertion_delay
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+foreach root [list $free_root $fine_root $bank_root $bus_root] {
+    if {[[$root findITerm A] getNet] eq "NULL"} { error "the tree builder left [$root getName] unconnected" }
+}
+
+# The root buffers were placed off the site grid and are left to the legalizer.
+foreach root [list $free_root $fine_root $bank_root $bus_root] {
+    $root setPlacementStatus PLACED
+}
+
+# ============================================================================
+# Top of the tree
+# ============================================================================
+
+# Every load of clk lies within a few um of the pin, so the top buffer
+# drives them all and the builder's second level goes.
+set top_net [[[$block findInst clkbuf_0_clk] findITerm Y] getNet]
+set second {}
+foreach iterm [$top_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clkbuf_*_clk [$inst getName]]} { lappend second $inst }
+}
+foreach inst $second {
+    set net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} { lappend loads $load }
+    }
+    foreach load $loads {
+        $load disconnect
+        $load connect $top_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "[llength $second] buffers of the top level removed"
+estimate_parasitics -placement
+
+# ============================================================================
+# Arrivals
+# ============================================================================
+
+proc arrival_ff {pin} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [expr {[dict get $times clk ff] * 1e12}]
+}
+
+# ============================================================================
+# Branch means
+# ============================================================================
+
 proc gate_above {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -123,72 +240,29 @@ proc register_inst {pin} {
     return $inst
 }
 
-proc root_branch_means {} {
-    set sums {}
-    dict for {pin time} [dict get [register_latencies] clk ss] {
-        set inst [register_inst $pin]
-        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
-        set gate [gate_above $inst]
-        set key other
-        if {$gate ne "" && [string match u_cg_* [$gate getName]]} { set key [$gate getName] }
-        dict lappend sums $key $time
-    }
-    set means {}
-    dict for {key times} $sums {
-        dict set means $key [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    }
-    return $means
-}
-
-set means [root_branch_means]
-set target [dict get $means other]
-set added 0
-dict for {name mean} $means {
-    if {$name eq "other"} continue
-    set gate [$block findInst $name]
-    set count 0
-    while {$mean < $target - $root_step_ps / 2 && $count < $root_step_limit} {
-        set clock_pin [$gate findITerm CLK]
-        set buffer [add_buffer $root_step_cell clkbuf_root_${count}_[string map {. _} $name] [$clock_pin getNet]]
-        lassign [$clock_pin getAvgXY] found x y
-        place_cell $buffer $x $y
-        $clock_pin disconnect
-        $clock_pin connect [[$buffer findITerm Y] getNet]
-        incr count
-        incr added
-        estimate_parasitics -placement
-        set mean [dict get [root_branch_means] $name]
-    }
-    puts [format "%-16s %2d buffers, mean %.1f ps against %.1f ps" $name $count $mean $target]
-}
-puts "$added buffers ahead of the root gates"
-global_connect
-
 # ============================================================================
 # Fine gate branches
 # ============================================================================
 
-# The tree builder hangs each fine gate on the free tree like a register, so
-# the gate's own buffers come on top of a register's depth. Its registers
-# then arrive late, or early where delay buffers overshot. A gate that is
-# off the mean by more than half a step is moved. An early one gets a buffer
-# ahead of its clock pin, and a late one is fed from one level higher.
+# A fine gate whose registers arrive early against the mean of all
+# fine-gated registers by more than half a step gets a buffer ahead of its
+# clock pin.
 proc fine_gate_offsets {} {
-    set latencies [dict get [register_latencies] clk ss]
-    set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
     set offsets {}
-    dict for {pin time} $latencies {
+    set all {}
+    dict for {pin time} [dict get [register_latencies] clk ss] {
         set inst [register_inst $pin]
         if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
         set gate [gate_above $inst]
         if {$gate eq "" || [string match u_cg_* [$gate getName]]} continue
-        dict lappend offsets [$gate getName] [expr {$time - $mean}]
+        dict lappend offsets [$gate getName] $time
+        lappend all $time
     }
-    return [dict map {name values} $offsets {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    return [dict map {name values} $offsets {expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}}]
 }
 
 set stepped 0
-set raised 0
 for {set round 0} {$round < $fine_gate_rounds} {incr round} {
     set changed 0
     dict for {name offset} [fine_gate_offsets] {
@@ -203,36 +277,112 @@ for {set round 0} {$round < $fine_gate_rounds} {incr round} {
             incr stepped
             incr changed
             puts [format "%-28s %6.1f ps early, buffer added" $name $offset]
-        } elseif {$offset > $root_step_ps / 2} {
-            set driver [[$clock_pin getNet] getFirstOutput]
-            if {$driver eq "NULL"} continue
-            set above [$driver getInst]
-            if {![string match clkbuf_* [$above getName]] && ![string match delaybuf_* [$above getName]]} continue
-            set upper [[$above findITerm A] getNet]
-            $clock_pin disconnect
-            $clock_pin connect $upper
-            incr raised
-            incr changed
-            puts [format "%-28s %6.1f ps late, now on %s" $name $offset [$upper getName]]
         }
     }
     if {!$changed} break
     estimate_parasitics -placement
 }
-puts "$stepped buffers ahead of fine gates, $raised fine gates fed one level higher"
+puts "$stepped buffers ahead of fine gates"
 global_connect
 
+# ============================================================================
+# Root branches
+# ============================================================================
+
+# Every register descends from one of the cells on the top net: the nine
+# root gates, the free root, the fine root and the bank root. The fine-gated
+# registers, which sit below a gate and its subtree, arrive last. Each other
+# root cell whose registers arrive early on average gets buffers ahead of
+# it, one at a time, until its mean is within half a step of the fine root's.
+proc root_cell {inst top_net} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} { return "" }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set above [$driver getInst]
+        set input [$above findITerm A]
+        if {$input eq "NULL"} { set input [$above findITerm CLK] }
+        if {$input eq "NULL"} { return "" }
+        if {[$input getNet] eq $top_net} { return $above }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc root_means {top_net} {
+    set sums {}
+    dict for {pin time} [dict get [register_latencies] clk ss] {
+        set inst [register_inst $pin]
+        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+        set root [root_cell $inst $top_net]
+        if {$root eq ""} continue
+        dict lappend sums [$root getName] $time
+    }
+    return [dict map {name times} $sums {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+}
+
+# The steps go ahead of each root cell, so the top net is that of the cells
+# that the first step of a branch now drives.
+set means [root_means $top_net]
+set target [dict get $means [$fine_root getName]]
+set added 0
+dict for {name mean} $means {
+    if {$name eq [$fine_root getName]} continue
+    set root [$block findInst $name]
+    set clock_pin [$root findITerm A]
+    if {$clock_pin eq "NULL"} { set clock_pin [$root findITerm CLK] }
+    set count 0
+    while {$mean < $target - $root_step_ps / 2 && $count < $root_step_limit} {
+        set buffer [add_buffer $root_step_cell clkbuf_root_${count}_[string map {. _} $name] [$clock_pin getNet]]
+        lassign [$clock_pin getAvgXY] found x y
+        place_cell $buffer $x $y
+        $clock_pin disconnect
+        $clock_pin connect [[$buffer findITerm Y] getNet]
+        set clock_pin [$buffer findITerm A]
+        incr count
+        incr added
+        estimate_parasitics -placement
+        set mean [dict get [root_means $top_net] [$buffer getName]]
+    }
+    puts [format "%-18s %2d buffers, mean %.1f ps against %.1f ps" $name $count $mean $target]
+}
+puts "$added buffers ahead of the root cells"
+global_connect
+
+# ============================================================================
+# SRAM clock taps
+# ============================================================================
+
+# The SRAMs hang on one branch of their own, so that their pin loads do not
+# slow a half of the register tree, and each SRAM has a buffer beside its
+# clock pin.
 set latencies [dict get [register_latencies] clk ff]
 set mean_ff [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
 set target [expr {$mean_ff - $macro_clock_lead}]
 
 # The branch starts on the clock port's net beside the tree's root buffer,
-# where one more pin costs the registers nothing.
+# where one more pin costs the registers nothing. A trunk of about 200 um
+# runs from there to a buffer at the middle of the SRAM clock pins, which
+# drives the taps, with a repeater halfway that halves the wire's RC delay.
 set tap_net [$block findNet clk]
 set sram_root [add_buffer $cts_root_buffer clkbuf_sram_root $tap_net]
 lassign [[[$block findInst clkbuf_0_clk] findITerm A] getAvgXY] found root_x root_y
 place_cell $sram_root $root_x $root_y
-set branch [[$sram_root findITerm Y] getNet]
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $macro_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set trunk_x [expr {$sum_x / [llength $macro_clocks]}]
+set trunk_y [expr {$sum_y / [llength $macro_clocks]}]
+set sram_repeater [add_buffer $cts_root_buffer clkbuf_sram_repeater [[$sram_root findITerm Y] getNet]]
+place_cell $sram_repeater [expr {($root_x + $trunk_x) / 2}] [expr {($root_y + $trunk_y) / 2}]
+set sram_trunk [add_buffer $cts_root_buffer clkbuf_sram_trunk [[$sram_repeater findITerm Y] getNet]]
+place_cell $sram_trunk $trunk_x $trunk_y
+set branch [[$sram_trunk findITerm Y] getNet]
 set taps {}
 foreach iterm $macro_clocks {
     set inst [$iterm getInst]
@@ -314,11 +464,11 @@ global_connect
 # Late branches
 # ============================================================================
 
-# Leaves of the free tree at the edge of the macro region arrive well after
-# the mean, and some of their registers take port budgets. Where the leaves
-# under one buffer are late on average, that buffer is fed from one level
-# further up. Moving the buffer rather than its leaves adds one load to the
-# upper net, not a dozen.
+# Leaves at the edge of the macro region, and some leaves of the wide banks'
+# subtrees, arrive well after the mean, and some of their registers take
+# port budgets. Where the leaves under one buffer are late on average, that
+# buffer is fed from one level further up. Moving the buffer rather than its
+# leaves adds one load to the upper net, not a dozen.
 estimate_parasitics -placement
 set latencies [dict get [register_latencies] clk ss]
 set mean_ss [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
@@ -326,7 +476,6 @@ set parents {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
-    if {[behind_gate $net]} continue
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     set parent [[$driver getInst] getName]

@@ -146,6 +146,9 @@ set m9_pitch         21.6
 
 set cts_buffers      {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer  BUFx16f_ASAP7_75t_L
+# Root buffers beside the root gates: ungated registers, fine gates, wide
+# banks' fine gates, and the ungated hclk registers
+set free_root_cell   BUFx16f_ASAP7_75t_L
 # Clock wires are estimated at M5's resistance and 0.098 fF/um, the fit of
 # estimated to extracted register arrivals on R9's routed tree (4.4 ps
 # standard deviation). The platform's 51 ohm/um and M5's own 0.17 fF/um put
@@ -158,18 +161,20 @@ set trunk_ndr        {spacing 2}
 # The SRAM branch arrives this much ahead of the mean register at FF, so
 # that the SRAMs' 50 ps input hold needs no buffers.
 set macro_clock_lead 60.0
-set macro_clock_cell BUFx8_ASAP7_75t_L
+set macro_clock_cell BUFx16f_ASAP7_75t_L
 
-# A free-tree buffer whose registers arrive this much after the mean at SS,
-# on average, is fed from one level higher.
+# A tree buffer whose registers arrive this much after the mean at SS, on
+# average, is fed from one level higher.
 set leaf_trim        20.0
 
-# Buffers that delay a root gate's branch to the mean of the others
+# Buffers that delay a root cell's branch to the fine-gated registers' mean
 set root_step_cell   BUFx4f_ASAP7_75t_L
 set root_step_ps     20.0
 set root_step_limit  8
-# Rounds of moving fine gates by a step toward the mean
+# Rounds of delaying early fine gates by a step
 set fine_gate_rounds 3
+# Fine gate whose bank is wide enough for a root buffer of its own
+set fine_gate_bank_limit 128
 # Buffer ahead of a single SRAM tap that is early against the target
 set macro_tap_step_cell BUFx2_ASAP7_75t_L
 

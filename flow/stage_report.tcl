@@ -131,3 +131,140 @@ proc write_stage_report {stage} {
     puts [exec head -7 $file]
     puts [exec cat $reports_dir/${stage}_clock.txt $reports_dir/${stage}_slices.txt]
 }
+
+# ============================================================================
+# Hold classes and cell kinds
+# ============================================================================
+
+# A hold path belongs to the scan-input class when it ends on a scan input,
+# to the input-port class when it starts at a port, and else to the
+# register class.
+proc hold_class {path} {
+    set end [get_full_name [get_property $path endpoint]]
+    if {[string match */SI $end]} { return scan_input }
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} { return input_port }
+    return register
+}
+
+# Endpoints that miss hold at FF, by class, with the worst slack of each
+proc write_hold_classes {file} {
+    set counts [dict create input_port 0 register 0 scan_input 0]
+    set worst [dict create input_port 0.0 register 0.0 scan_input 0.0]
+    foreach path [find_timing_paths -path_delay min -corner ff -slack_max 0 \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        set class [hold_class $path]
+        set slack [get_property $path slack]
+        dict incr counts $class
+        if {$slack < [dict get $worst $class]} { dict set worst $class $slack }
+    }
+    set out [open $file w]
+    puts $out [format "%-12s %8s %10s" class misses worst_ps]
+    set total 0
+    dict for {class count} $counts {
+        puts $out [format "%-12s %8d %10.1f" $class $count [dict get $worst $class]]
+        incr total $count
+    }
+    puts $out [format "%-12s %8d" total $total]
+    close $out
+}
+
+# Cells of the clock network: every cell that drives a net of a clock's tree
+proc clock_network_cells {} {
+    set block [ord::get_db_block]
+    set cells {}
+    set nets {}
+    foreach name {clk hclk} {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { lappend nets $net }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[dict exists $cells [$inst getName]] || [$master isBlock]} continue
+            if {[$master isSequential] && ![string match ICG* [$master getName]]} continue
+            dict set cells [$inst getName] 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return $cells
+}
+
+# Standard cells by kind with their area, and the hold cells by class with
+# the worst setup slack at SS through each. Hold cells are the HB delay
+# cells and the buffers that hold repair names hold*.
+proc write_cell_kinds {file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clock_cells [clock_network_cells]
+    set kinds {}
+    set hold_cells {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        set name [$inst getName]
+        set cell [$master getName]
+        if {[dict exists $clock_cells $name] || [string match ICG* $cell]} {
+            set kind [expr {[string match ICG* $cell] ? "clock_gate" : "clock_buffer"}]
+        } elseif {[string match HB* $cell] || [string match hold* $name]} {
+            set kind hold
+            lappend hold_cells $inst
+        } elseif {[$master isSequential]} {
+            set kind register
+        } elseif {[regexp {^(input|output)[0-9]+$} $name]} {
+            set kind port_buffer
+        } elseif {[regexp {^(BUF|INV)} $cell] && ![string match *._*_ $name] && ![regexp {^_[0-9]+_$} $name]} {
+            set kind repair_buffer
+        } else {
+            set kind logic
+        }
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        dict update kinds $kind entry {
+            if {![info exists entry]} { set entry {0 0.0} }
+            lassign $entry count total
+            set entry [list [incr count] [expr {$total + $area}]]
+        }
+    }
+    set out [open $file w]
+    puts $out [format "%-14s %8s %12s" kind cells area_um2]
+    set all 0
+    set all_area 0.0
+    foreach kind {clock_buffer clock_gate register hold repair_buffer port_buffer logic} {
+        lassign [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : {0 0.0}}] count area
+        puts $out [format "%-14s %8d %12.1f" $kind $count $area]
+        incr all $count
+        set all_area [expr {$all_area + $area}]
+    }
+    puts $out [format "%-14s %8d %12.1f" total $all $all_area]
+
+    # Each hold cell takes the class of the worst hold path through it.
+    set classes [dict create input_port 0 register 0 scan_input 0 none 0]
+    set near 0
+    set worst_setup 1e9
+    foreach inst $hold_cells {
+        set pin [get_pins -quiet "[string map {[ \\[ ] \\]} [$inst getName]]/Y"]
+        if {$pin eq ""} { dict incr classes none; continue }
+        set path [lindex [find_timing_paths -path_delay min -corner ff -through $pin -sort_by_slack] 0]
+        if {$path eq ""} { dict incr classes none } else { dict incr classes [hold_class $path] }
+        set setup [lindex [find_timing_paths -path_delay max -corner ss -through $pin -sort_by_slack] 0]
+        if {$setup ne ""} {
+            set slack [get_property $setup slack]
+            set worst_setup [expr {min($worst_setup, $slack)}]
+            if {$slack < 20.0} { incr near }
+        }
+    }
+    puts $out ""
+    puts $out [format "%-14s %8s" hold_class cells]
+    dict for {class count} $classes {
+        puts $out [format "%-14s %8d" $class $count]
+    }
+    puts $out [format "hold cells on a path within 20 ps of setup at ss: %d, worst setup slack through one %.1f ps" \
+        $near $worst_setup]
+    close $out
+}

@@ -64,6 +64,10 @@ figures are sign-off's, with extracted parasitics.
                                        sign-off
    R17   release run of ed4ca21        ECO final, +11.06  0          +3.4     0          0     9,167        release_1_1
                                        sign-off
+   R18   1.1 rebuilt as 1.2 baseline   ECO final, --      --         --       0          --    9,167        r18_baseline
+                                       not signed
+   R19   1.2 clock tree from the pin   global     -16.9   -0.031     -2.1     0          --    9,039        r19_tree
+                                       route
    ===== ============================= ========== ======= ========== ======== ========== ===== ============ =============
 
 The cell area is the synthesized standard-cell area before placement, and
@@ -99,4 +103,9 @@ off both releases. R16 is ``make
 signoff`` with 12 threads and ``RELEASE=1`` in a clean clone of commit
 cdbabb5 from an empty build folder. R17 is ``make signoff`` with 12 threads
 and ``RELEASE=1`` in a clean clone of commit ed4ca21 from an empty build
-folder.
+folder. R18 is ``make synth floorplan place cts route final views`` and
+``make eco eco-views`` with 8 threads in a clean clone of ed4ca21 from an
+empty build folder, without sign-off. R19 ran trials of the tree stage on
+the placement of the folded design, then ``make
+build/trv_tile/5_1_grt.odb`` with 8 threads on the commit that adds its
+record. R19's cell area is that after the tree repair.

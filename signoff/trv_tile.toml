@@ -29,6 +29,18 @@ figure = "cell_area_um2"            # 9,166.9 um2 in 1.1
 max    = 8890
 
 # ------------------------------------------------------------------------------
+# Pin compatibility with release 1.1
+# ------------------------------------------------------------------------------
+
+# views/trv_tile_1_1.lef is release 1.1's hand-off LEF, written by
+# flow/abstract.tcl on the ECO database of commit ed4ca21 (run R18). Its
+# obstructions cover the whole core on every layer in use, so the whole
+# abstract of a later release can equal it.
+[[rebuilt]]
+committed = "views/trv_tile_1_1.lef"
+built     = "$build/6_final.lef"
+
+# ------------------------------------------------------------------------------
 # Reset crossing runs
 # ------------------------------------------------------------------------------
 
