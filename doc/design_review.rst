@@ -280,15 +280,15 @@ with its failing case and the fix now in the plan.
                   power past the record check's 2% of          missed is released by ``make signoff`` without
                   ``runs/signoff.csv``.                        the release bars, ending SIGNOFF OPEN with only
                                                                that row open, and the README says so.
-   P4   serious   Clocking the input-port registers early was  No early clocking. The hold target is set by    hold cells by class in each 1.2 run record
-                  taken as untried. Run R12's trial did it:    class: the input-port class stays, the register
+   P4   serious   Clocking the input-port registers early was  No early clocking. The hold target is set by    hold misses and cells by class in each 1.2
+                  taken as untried. Run R12's trial did it:    class: the input-port class stays, the register run record (R19 Table 2)
                   826 of 843 misses stayed, the worst at -53.0 and scan-input classes must at least halve, and
                   ps, hold cells fell 6.5% and skew at SS rose the datasheet derives before the run what the
                   to 57.1 ps. With the minimum input delay at  new latency leaves of each.
                   0 ps, the port window cannot give those
                   registers 30 to 55 ps.
-   P5   serious   A ``[frozen]`` start from 1.1 does not exist 1.1's LEF is committed with its generator and   comparison in the 1.2 release run; README
-                  in a clean checkout that builds only 1.2,    compared with 1.2's, by ``[[rebuilt]]`` where   section 5
+   P5   serious   A ``[frozen]`` start from 1.1 does not exist 1.1's LEF is committed with its generator and   ``rebuilt`` in the 1.2 release run (passed
+                  in a clean checkout that builds only 1.2,    compared with 1.2's, by ``[[rebuilt]]`` where   on R18's own LEF); README section 5
                   and 1.0 or 1.1 rebuilt beside the lock fails the whole LEF can be equal, or else by a
                   the ``lock`` check, since the locked bench   project check of outline, pins and pin order.
                   is now the folded 1.1 bench.                 The README rebuilds old releases in a clone
