@@ -131,8 +131,11 @@ at FF against 60 ps.
 - Detailed routing, the repair after routing, extraction and sign-off of
   release 1.2 had not finished when this record was written.
 - No power figure of 1.2 exists yet, and the area after the tree repair is
-  0.5% below 1.1's at that stage, not the 3% of the goal. Downsizing on
-  paths with positive slack has not been tried.
+  0.5% below 1.1's at that stage, not the 3% of the goal. One trial of
+  ``repair_timing -recover_power 100 -setup_margin 25`` on R19's database
+  after the tree repair took the cell area from 9,038.9 to 9,012.2 um2
+  (0.3%) and the setup slack at SS from +25.5 to +13.1 ps, with no cell
+  removed and hold unchanged. It is not in the flow.
 - The repair after routing still routes the whole block again.
 - The scan-input hold class, the 50 ps skew and the 60 ps SRAM lead are
   not met.
