@@ -1103,14 +1103,17 @@ neighbours in different branches, with little shared path.
 ------------------
 
 Table 23 gives the register clock arrivals of release 1.1 as sign-off
-measures them on the final layout of run R12, and those of the 1.2 tree
-trial T13 of run R19 after the tree stage, on estimated wires. Release 1.2
-has not been routed yet.
+measures them on the final layout of run R12, and those of release 1.2's
+tree in run R19 after the tree stage, on estimated wires. On R19's detailed
+route, before the repair after routing and with the route's extraction,
+the mean is 284.0 ps at SS and 175.0 ps at FF, the skew at SS 68.3 ps, and
+the port registers lie within 48.5 ps of the mean at SS, over the 44.45 ps
+window.
 
 .. table:: Table 23. Clock arrivals of ``clk``
 
    ======== ============================== ==============================
-   Corner   1.1, R12, sign-off             1.2, R19 trial T13, tree stage
+   Corner   1.1, R12, sign-off             1.2, R19, tree stage
    ======== ============================== ==============================
    SS       437.6 ps mean, 48.7 ps skew,   273.1 ps mean, 62.6 ps skew,
             port registers 26.6 ps         port registers 42.7 ps

@@ -1,16 +1,17 @@
 .. ============================================================================
-.. r19_tree.rst : run R19, clock tree of release 1.2 up to global route
+.. r19_tree.rst : run R19, clock tree of release 1.2 to detailed route
 .. ============================================================================
 
-===================================================
-Run R19: Clock Tree of Release 1.2 to Global Route
-===================================================
+==========================================
+Run R19: Clock Tree of Release 1.2, Routed
+==========================================
 
 Run R19 built release 1.2's clock tree on the placement of the folded
 design (``make place`` on the commit that folds ECO 1), first as trials of
 the tree stage alone on that placement, each in a folder of its own, and
 then as ``make build/trv_tile/5_1_grt.odb THREADS=8`` with the chosen
-tree. Its before figures are those of run R18 (``r18_baseline.rst``), the
+tree, and then ``make final views THREADS=12`` on it, whose detailed route
+finished in 2,643 s. Its before figures are those of run R18 (``r18_baseline.rst``), the
 rebuild of release 1.1. All tree-stage figures are on estimated wires, and
 the global-route figures on the router's wires with the platform's layer
 RC. Neither is sign-off's.
@@ -116,20 +117,52 @@ datasheet section 12.3. The scan-input misses are chain neighbours whose
 clocks differ across branches, and the chains are stitched after the tree
 by leaf, which the derivation took as unchanged. That class is not halved.
 
-The global route's clock arrivals run about 20% over the extracted ones:
-R18's 523.4 ps at that stage became 437.6 ps after extraction. Scaled the
-same way, R19's 331.6 ps mean would come to about 277 ps, within the
-300 ps target, and its 52.2 ps port offset at SS to about 35 ps, within the
-44.45 ps window. That is an estimate. The skew target of 50 ps at SS is
-not met on estimated wires (62.6 ps), where the fill response register's
-wide subtree reaches 315.8 ps, and the SRAMs lead the mean by 44 to 50 ps
-at FF against 60 ps.
+The global route's clock arrivals ran about 20% over the extracted ones in
+R18, where 523.4 ps at that stage became 437.6 ps after extraction. Scaled
+the same way, R19's 331.6 ps mean gave an estimate of about 277 ps and a
+port offset at SS of about 35 ps. The routed tree of section 4 came to
+284.0 ps and 48.5 ps, so the estimate held for the mean and not for the
+port offset. The skew target of 50 ps at SS is not met on estimated wires
+(62.6 ps), where the fill response register's wide subtree reaches
+315.8 ps, and the SRAMs lead the mean by 44 to 50 ps at FF against 60 ps.
 
-4 Not Run or Open
+4 Detailed Route
+================
+
+The detailed route ended with 0 violations. Its stage report times the
+routed block with the route's extracted parasitics, before the repair
+after routing, and Table 3 sets it against R18's same stage.
+
+.. table:: Table 3. Detailed route, before the repair after routing
+
+   ================================== ================ ================
+   Figure                             1.1, R18         1.2, R19
+   ================================== ================ ================
+   WNS, TNS at SS                     -34.8, -428.0 ps -7.4, -10.2 ps
+   WHS, THS at FF                     -8.3, -22.0 ps   -4.3, -11.4 ps
+   Cells, cell area                   60,675, 9,151.9  60,000, 9,070.8
+   ``clk`` mean at SS, FF             437.8, 267.7 ps  284.0, 175.0 ps
+   ``clk`` skew at SS                 47.2 ps          68.3 ps
+   Port offset at SS, FF              25.2, 22.1 ps    48.5, 35.4 ps
+   ``hclk`` mean, skew at SS          120.9, 14.9 ps   124.8, 10.5 ps
+   ================================== ================ ================
+
+``r19_route.png`` is the routed layout by unit, without wires or fillers.
+The mean at SS is within the 300 ps target on extracted wires. The port
+offset at SS is 48.5 ps, over the 44.45 ps window that sign-off's
+``clocks`` check holds, so this tree cannot be signed off as it stands. The
+latest port registers are the fill response register's, under the wide
+bank subtree whose leaves reach 332.6 ps, 48.6 ps after the mean. The
+next change is to bring that subtree's late leaves in, for example by
+splitting the fill response gate's bank between two gates on the bank
+root or by stepping the rest of the tree against its latest leaves.
+
+5 Not Run or Open
 =================
 
-- Detailed routing, the repair after routing, extraction and sign-off of
-  release 1.2 had not finished when this record was written.
+- The repair after routing, extraction and sign-off of release 1.2 had
+  not finished when this record was written.
+- The port offset at SS (48.5 ps on the routed tree) is over the window.
 - No power figure of 1.2 exists yet, and the area after the tree repair is
   0.5% below 1.1's at that stage, not the 3% of the goal. One trial of
   ``repair_timing -recover_power 100 -setup_margin 25`` on R19's database
@@ -139,3 +172,5 @@ at FF against 60 ps.
 - The repair after routing still routes the whole block again.
 - The scan-input hold class, the 50 ps skew and the 60 ps SRAM lead are
   not met.
+- The record has no picture of the tree, since the flow has no script
+  that draws one.

@@ -66,7 +66,7 @@ figures are sign-off's, with extracted parasitics.
                                        sign-off
    R18   1.1 rebuilt as 1.2 baseline   ECO final, --      --         --       0          --    9,167        r18_baseline
                                        not signed
-   R19   1.2 clock tree from the pin   global     -16.9   -0.031     -2.1     0          --    9,039        r19_tree
+   R19   1.2 clock tree from the pin   detailed   -7.4    -0.010     -4.3     0          0     9,039        r19_tree
                                        route
    ===== ============================= ========== ======= ========== ======== ========== ===== ============ =============
 
@@ -107,5 +107,7 @@ folder. R18 is ``make synth floorplan place cts route final views`` and
 ``make eco eco-views`` with 8 threads in a clean clone of ed4ca21 from an
 empty build folder, without sign-off. R19 ran trials of the tree stage on
 the placement of the folded design, then ``make
-build/trv_tile/5_1_grt.odb`` with 8 threads on the commit that adds its
-record. R19's cell area is that after the tree repair.
+build/trv_tile/5_1_grt.odb`` with 8 threads and ``make final views`` with
+12 threads on the commit that adds its record. R19's figures are those of
+its detailed route before the repair after routing, on the route's
+extracted parasitics, and its cell area is that after the tree repair.
