@@ -157,14 +157,20 @@ next change is to bring that subtree's late leaves in, for example by
 splitting the fill response gate's bank between two gates on the bank
 root or by stepping the rest of the tree against its latest leaves.
 
+The repair after routing then found 2 endpoints with setup misses and
+171 with hold misses at FF, and inserted 49 hold buffers, against R18's 35,
+118 and 75. Its full route of the block again was stopped at 50% of its
+first iteration, so that the session's work could land, and no figure
+after the repair exists.
+
 5 Not Run or Open
 =================
 
-- The repair after routing, extraction and sign-off of release 1.2 had
-  not finished when this record was written.
+- The repair after routing was stopped during its route, so there is no
+  final database, extraction, power figure or sign-off of release 1.2.
 - The port offset at SS (48.5 ps on the routed tree) is over the window.
-- No power figure of 1.2 exists yet, and the area after the tree repair is
-  0.5% below 1.1's at that stage, not the 3% of the goal. One trial of
+- The area after the tree repair is 0.5% below 1.1's at that stage, not
+  the 3% of the goal. One trial of
   ``repair_timing -recover_power 100 -setup_margin 25`` on R19's database
   after the tree repair took the cell area from 9,038.9 to 9,012.2 um2
   (0.3%) and the setup slack at SS from +25.5 to +13.1 ps, with no cell
