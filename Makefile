@@ -156,6 +156,10 @@ $(eval $(call stamp,5_route,$(BUILD)/5_1_grt.odb flow/detail_route.tcl $(REPORT)
 $(BUILD)/5_route.odb: $(STAMPS)/5_route.sha256
 	$(call run_tcl,flow/detail_route.tcl,5_route)
 
+# written with the routed database
+$(BUILD)/5_route.spef: $(BUILD)/5_route.odb
+	@test -s $@
+
 $(BUILD)/reports/5_route.png: $(BUILD)/5_route.odb flow/picture.tcl
 	PICTURE_DB=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/picture.tcl \
 	    > $(LOGS)/5_route_picture.log 2>&1
@@ -164,11 +168,16 @@ $(BUILD)/reports/5_route.png: $(BUILD)/5_route.odb flow/picture.tcl
 # Finishing
 # ============================================================================
 
-# Repair on the routed database, with every wire routed again from its guide
-# once a cell has changed
-$(eval $(call stamp,5_2_repair,$(BUILD)/5_route.odb flow/route_repair.tcl $(REPORT) $(LOAD) $(SDC)))
+# Repair on the routed database. Only the nets of changed cells are routed
+# again, by the ECO route, which holds every other wire.
+$(eval $(call stamp,5_2_repair,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/route_repair.tcl flow/route_repair_finish.tcl \
+    flow/eco_route.tcl $(wildcard flow/eco_route_*) $(REPORT) $(LOAD) $(SDC)))
 $(BUILD)/5_2_repair.odb: $(STAMPS)/5_2_repair.sha256
 	$(call run_tcl,flow/route_repair.tcl,5_2_repair)
+	if [ -s $(BUILD)/repair/eco_nets.txt ]; then \
+	    ECO_DB=$(BUILD)/5_2_placed.odb ECO_NETS=$(BUILD)/repair/eco_nets.txt ECO_DIR=$(BUILD)/repair/route \
+	        $(call run_tcl,flow/eco_route_rounds.tcl,5_2_route); fi
+	$(call run_tcl,flow/route_repair_finish.tcl,5_2_finish)
 
 # Last setup and slew misses by Vt swaps, which keep every wire
 $(eval $(call stamp,5_3_eco,$(BUILD)/5_2_repair.odb flow/route_eco.tcl $(REPORT) $(LOAD) $(SDC)))

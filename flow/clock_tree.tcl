@@ -206,6 +206,34 @@ puts "[llength $second] buffers of the top level removed"
 estimate_parasitics -placement
 
 # ============================================================================
+# Leaf buffers
+# ============================================================================
+
+# The builder drives every leaf with its largest buffer, about 14 registers
+# on a few um of wire each. A smaller leaf cell carries that load within the
+# clock slew limit, for less area and less clock power.
+proc leaf_buffer {inst} {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_sram* [$inst getName]]} { return 0 }
+    set loads 0
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set master [[$load getInst] getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} { return 0 }
+        incr loads
+    }
+    return [expr {$loads > 0}]
+}
+set leaf_master [[ord::get_db] findMaster $leaf_clock_cell]
+set leaf_resized 0
+foreach inst [$block getInsts] {
+    if {![leaf_buffer $inst] || [$inst getMaster] eq $leaf_master} continue
+    $inst swapMaster $leaf_master
+    incr leaf_resized
+}
+puts "$leaf_resized leaf buffers to $leaf_clock_cell"
+estimate_parasitics -placement
+
+# ============================================================================
 # Arrivals
 # ============================================================================
 
@@ -499,6 +527,38 @@ dict for {name values} $parents {
 }
 puts "[llength $moved] tree buffers moved up a level"
 puts [join $moved \n]
+
+# A register on a port path that arrives more than port_trim after the mean
+# at SS has its leaf buffer fed from one level further up, which takes one
+# buffer out of its path. The port budgets hold those registers within
+# 44.45 ps of the mean, and extraction after routing moves the latest of
+# them by up to 6 ps against this estimate (R19).
+estimate_parasitics -placement
+set latencies [dict get [register_latencies] clk ss]
+set mean_ss [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+set port_cells {}
+foreach name [port_registers] { dict set port_cells $name 1 }
+set raised {}
+foreach inst [$block getInsts] {
+    if {![leaf_buffer $inst]} continue
+    set late -1e9
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [string map {\\ {}} [[$load getInst] getName]]
+        set name "$cell/[[$load getMTerm] getName]"
+        if {![dict exists $port_cells $cell] || ![dict exists $latencies $name]} continue
+        set late [expr {max($late, [dict get $latencies $name] - $mean_ss)}]
+    }
+    if {$late < $port_trim} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set upper [[[$driver getInst] findITerm A] getNet]
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $upper
+    lappend raised [format "%s port register %.1f ps late, now on %s" [$inst getName] $late [$upper getName]]
+}
+puts "[llength $raised] leaf buffers of late port registers moved up a level"
+puts [join $raised \n]
 
 # A buffer left with no load goes, with its net.
 foreach inst [$block getInsts] {

@@ -2,18 +2,22 @@
 # route_repair.tcl : closure repair on the routed database
 # ============================================================================
 
+# Writes 5_2_placed.odb, where the nets of changed cells have no wires, with
+# their names in repair/eco_nets.txt, for the ECO route and
+# route_repair_finish.tcl.
+
 source flow/load.tcl
-source flow/stage_report.tcl
 read_design_db 5_route.odb
 set ::clock_tree_built 1
 read_checked_sdc constraints/trv_tile_flow.sdc
 
 set repair_start [clock seconds]
 set block [ord::get_db_block]
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/5_2_before.spef
+# The routed stage's own extraction is read. Extraction in this session
+# would number the wires' points for its nodes, and the ECO route could not
+# then write a held wire back unchanged.
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/5_2_before.spef
+    read_spef -corner $corner $build_dir/5_route.spef
 }
 puts [format "routed: wns ss %.1f ps, whs ff %.1f ps" \
     [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
@@ -140,14 +144,9 @@ global_connect
 # Nets to route again
 # ============================================================================
 
-# The router cannot route only some nets of a routed block. Started afresh
-# with the old wires kept, it takes every net as new against them (715,196
-# markers at 30% of its first pass in a trial on R9). Called a second time
-# in one session, it routes every net again from its guide. With the guides
-# of all other nets removed, their wires held the changed nets off their
-# pins (365,498 markers at 30% on R9, with 18,537 nets routed again). So
-# every wire goes and the block is routed again from its guides, unless the
-# repair changed nothing.
+# Only the nets of new, resized and moved cells lose their wires. The ECO
+# route (eco_route_rounds.tcl) then routes them with every other wire held,
+# and releases a held net only where the router names it as blocking.
 set changed {}
 set touched {}
 foreach inst [$block getInsts] {
@@ -162,53 +161,35 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -end_incremental
-if {[llength $changed]} {
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "[llength $changed] cells changed with [dict size $touched] nets"
+# A pin swap keeps the cell's master and place but moves its nets, and the
+# incremental global route then drops their wires. Every other net that has
+# lost its wire is listed too.
+set unwired 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $touched [$net getName]]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    dict set touched [$net getName] $net
+    incr unwired
+}
+puts "[llength $changed] cells changed with [dict size $touched] nets, $unwired of them without wire otherwise"
 
-# ============================================================================
-# Detailed route
-# ============================================================================
-
-set markers 0
-if {[llength $changed]} {
-    detailed_route -output_drc $reports_dir/5_2_repair_drc.rpt \
-        -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
-    set markers [detailed_route_num_drvs]
-}
-if {$markers} {
-    puts "WARNING: detailed route left $markers violations, see $reports_dir/5_2_repair_drc.rpt"
-}
-set violations [check_antennas -report_file $reports_dir/5_2_repair_antennas.txt]
-if {$violations} {
-    error "$violations nets break the antenna rules after the repair"
-}
-check_supplies
-check_constrained
-write_db $build_dir/5_2_repair.odb
-
-# ============================================================================
-# Reports
-# ============================================================================
-
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/5_2_repair.spef
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/5_2_repair.spef
-}
-set report [open $reports_dir/5_2_repair_eco.txt w]
+file delete -force $build_dir/repair
+file mkdir $build_dir/repair
+set handle [open $build_dir/repair/eco_nets.txt w]
+foreach name [dict keys $touched] { puts $handle $name }
+close $handle
+set report [open $build_dir/repair/repair.txt w]
 puts $report [format "%-24s %10s" item value]
 puts $report [format "%-24s %10d" drivers_upsized [llength $upsized]]
 puts $report [format "%-24s %10d" cells_changed [llength $changed]]
-puts $report [format "%-24s %10d" nets_of_changed_cells [dict size $touched]]
-puts $report [format "%-24s %10s" all_nets_routed_again [expr {[llength $changed] ? "yes" : "no"}]]
-puts $report [format "%-24s %10d" markers $markers]
-puts $report [format "%-24s %10.1f" minutes [expr {([clock seconds] - $repair_start) / 60.0}]]
+puts $report [format "%-24s %10d" nets_to_route [dict size $touched]]
+puts $report [format "%-24s %10d" nets_unwired_otherwise $unwired]
+puts $report [format "%-24s %10.1f" repair_minutes [expr {([clock seconds] - $repair_start) / 60.0}]]
 close $report
-puts [exec cat $reports_dir/5_2_repair_eco.txt]
-write_stage_report 5_2_repair
+puts [exec cat $build_dir/repair/repair.txt]
+check_supplies
+write_db $build_dir/5_2_placed.odb

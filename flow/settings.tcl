@@ -166,6 +166,11 @@ set macro_clock_cell BUFx16f_ASAP7_75t_L
 # A tree buffer whose registers arrive this much after the mean at SS, on
 # average, is fed from one level higher.
 set leaf_trim        20.0
+# A leaf buffer with a port register this much after the mean at SS is fed
+# from one level higher.
+set port_trim        30.0
+# Buffer that drives the registers at the leaves of the tree
+set leaf_clock_cell  BUFx6f_ASAP7_75t_L
 
 # Buffers that delay a root cell's branch to the fine-gated registers' mean
 set root_step_cell   BUFx4f_ASAP7_75t_L
