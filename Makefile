@@ -41,7 +41,7 @@ gpl:       $(BUILD)/3_1_gpl.odb
 place:     $(BUILD)/3_place.odb $(BUILD)/reports/3_place.png
 cts:       $(BUILD)/4_cts.odb
 route:     $(BUILD)/5_route.odb $(BUILD)/reports/5_route.png
-final:     $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png
+final:     $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png $(BUILD)/reports/6_final_tree.png
 ir:        $(BUILD)/reports/6_final_ir.txt
 views:     $(HANDOFF)/stamp
 handoff:   views
@@ -136,9 +136,14 @@ $(eval $(call stamp,4_1_tree,$(BUILD)/3_place.odb flow/clock_tree.tcl $(REPORT) 
 $(BUILD)/4_1_tree.odb: $(STAMPS)/4_1_tree.sha256
 	$(call run_tcl,flow/clock_tree.tcl,4_1_tree)
 
-$(eval $(call stamp,4_2_chains,$(BUILD)/4_1_tree.odb flow/scan_restitch.py))
+# written with the tree
+$(BUILD)/reports/4_1_tree_leaves.txt: $(BUILD)/4_1_tree.odb
+	@test -s $@
+
+$(eval $(call stamp,4_2_chains,$(BUILD)/4_1_tree.odb $(BUILD)/reports/4_1_tree_leaves.txt flow/scan_restitch.py))
 $(BUILD)/4_2_chains.odb: $(STAMPS)/4_2_chains.sha256
-	$(call run_python,flow/scan_restitch.py $(BUILD)/4_1_tree.odb $@ $(BUILD)/reports/scan_chains.txt,4_2_chains)
+	$(call run_python,flow/scan_restitch.py $(BUILD)/4_1_tree.odb $@ $(BUILD)/reports/scan_chains.txt \
+	    $(BUILD)/reports/4_1_tree_leaves.txt,4_2_chains)
 
 $(eval $(call stamp,4_cts,$(BUILD)/4_2_chains.odb flow/clock_repair.tcl $(REPORT) $(LOAD) $(SDC)))
 $(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sha256
@@ -198,6 +203,10 @@ define final_views
 $(1)/reports/6_final.png: $(1)/6_final.odb flow/picture.tcl
 	PICTURE_DB=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_init -gui flow/picture.tcl \
 	    > $(1)/logs/6_final_picture.log 2>&1
+
+$(1)/reports/6_final_tree.png: $(1)/6_final.odb flow/tree_picture.tcl
+	PICTURE_DB=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_init -gui flow/tree_picture.tcl \
+	    > $(1)/logs/6_final_tree_picture.log 2>&1
 
 $(1)/6_final.gds: $(1)/6_final.odb flow/stream_gds.py
 	$$(TIME) klayout -zz -rd def_file=$(1)/6_final.def -rd gds_file=$$@ \

@@ -617,6 +617,22 @@ dict for {name net} $taps {
     }
 }
 close $report
+# Mean arrival at FF of each leaf net's registers, for the scan restitch
+set leaves {}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || ![[$inst getMaster] isSequential]} continue
+    set net [$clock_pin getNet]
+    set name "[string map {\\ {}} [$inst getName]]/CLK"
+    if {$net eq "NULL" || ![dict exists $latencies $name]} continue
+    dict lappend leaves [$net getName] [dict get $latencies $name]
+}
+set handle [open $reports_dir/4_1_tree_leaves.txt w]
+puts $handle "# leaf net, registers, mean arrival at ff in ps"
+dict for {name times} $leaves {
+    puts $handle [format "%s %d %.1f" $name [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+close $handle
 report_cts -out_file $reports_dir/4_1_tree_cts.txt
 write_clock_report $reports_dir/4_1_tree_clock.txt
 puts [exec cat $reports_dir/4_1_tree_taps.txt $reports_dir/4_1_tree_clock.txt]

@@ -57,13 +57,6 @@ proc run_step {name args} {
     return $failed
 }
 
-proc read_lines {file} {
-    set handle [open $file]
-    set lines [split [read $handle] \n]
-    close $handle
-    return $lines
-}
-
 set wires "$openroad -python -exit flow/eco_route_wires.py"
 
 # ============================================================================
@@ -91,34 +84,7 @@ if {[run_step scratch {*}$wires scratch $eco_db $eco_nets $eco_dir/guides.txt $:
 }
 
 set start [clock milliseconds]
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-}
-read_def $eco_dir/scratch.def
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-
-# The guide file lists each net's guides newest first.
-set listed {}
-set guides [lreverse [read_lines $eco_dir/guides.txt]]
-foreach line $guides {
-    set fields [regexp -all -inline {\S+} $line]
-    if {[llength $fields] != 10} continue
-    lassign $fields name layer via_layer x0 y0 x1 y1 congested term jumper
-    set net [$block findNet $name]
-    if {![info exists guided($name)]} {
-        $net clearGuides
-        set guided($name) 1
-        lappend listed $net
-    }
-    set via_layer [expr {$via_layer eq "-" ? "NULL" : [$tech findLayer $via_layer]}]
-    set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
-                   [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $guide setIsConnectedToTerm $term
-    $guide setIsJumper $jumper
-}
+source flow/eco_route_scratch.tcl
 step_done load_scratch $start
 
 # ============================================================================
@@ -202,22 +168,22 @@ if {[llength $conflicts]} {
 # Detailed route
 # ============================================================================
 
-set start [clock milliseconds]
-utl::teeFileBegin $eco_dir/detailed_route.log
-set route_failed [catch {
-    detailed_route -output_drc $eco_dir/detailed_route_drc.rpt \
-        -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
-} route_message]
-utl::teeFileEnd
-step_done detailed_route $start
-if {$route_failed} {
-    puts "ERROR: detailed_route stopped: $route_message"
+# The route runs in a session of its own, which ends before the DRC checks
+# below. The router keeps about 20 GB after a route over the whole die, and
+# a DRC check of the whole die takes 26 GB more (OOM in a trial on R19's
+# repair, whose hold buffers lie all over the die).
+if {[run_step detail $openroad -no_init -exit flow/eco_route_detail.tcl]} {
+    puts "ERROR: the detailed route session failed, see $eco_dir/detail.log"
+    exit 1
+}
+lassign [read_lines $eco_dir/detail_result.txt] markers antenna_nets
+if {![string is integer -strict $markers] || ![string is integer -strict $antenna_nets]} {
+    puts "ERROR: $eco_dir/detail_result.txt does not hold two counts"
     exit 1
 }
 
 # Markers left between a listed net and a held net mostly mean a held wire
 # over the pins of a new cell, which only moving the held net can clear.
-set markers [detailed_route_num_drvs]
 set blocking {}
 if {$markers} {
     foreach line [read_lines $eco_dir/detailed_route_drc.rpt] {
@@ -233,18 +199,9 @@ if {$markers} {
     foreach name [dict keys $blocking] { puts $release $name }
     close $release
 }
-
-# The platform has no antenna rules, so every check must come out empty.
-set start [clock milliseconds]
-set antenna_nets 0
-foreach net $listed {
-    incr antenna_nets [check_antennas -net [$net getName]]
-}
 if {$antenna_nets} {
     lappend failures "antenna check: $antenna_nets listed nets"
 }
-write_db $eco_dir/scratch_routed.odb
-step_done antennas_and_write $start
 
 # ============================================================================
 # Splice and comparison

@@ -7,7 +7,7 @@ import sys
 import odb
 from openroad import Design, Tech
 
-source, target, report_path = sys.argv[1:4]
+source, target, report_path, leaves_path = sys.argv[1:5]
 tech = Tech()
 design = Design(tech)
 design.readDb(source)
@@ -78,6 +78,30 @@ if sum(len(chain) for chain in chains) != flops:
     sys.exit(f"scan_restitch: the chains hold {sum(len(chain) for chain in chains)} of {flops} scan flops")
 
 # ============================================================================
+# Leaf arrivals
+# ============================================================================
+
+# The tree stage writes each leaf net's mean register arrival at FF. An hclk
+# leaf has none, and its chain is ordered by distance alone.
+arrivals = {}
+with open(leaves_path) as handle:
+    for line in handle:
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) != 3:
+            sys.exit(f"scan_restitch: cannot read '{line.strip()}' in {leaves_path}")
+        arrivals[fields[0]] = float(fields[2])
+if not arrivals:
+    sys.exit(f"scan_restitch: {leaves_path} lists no leaf")
+
+# A shift hop misses hold when its capturing leaf is clocked later than its
+# launching one by more than the hop's own delay. The next leaf is the
+# nearest one clocked at most this much after the current leaf, and the
+# nearest of all only when no such leaf is left.
+HOP_LATER_PS = 5.0
+
+# ============================================================================
 # New order
 # ============================================================================
 
@@ -99,8 +123,16 @@ for index, chain in enumerate(chains):
 
     order = []
     here = location(chain[0])
+    clocked = None
+    later_hops = 0
     while groups:
-        name = min(groups, key=lambda key: distance(centres[key], here))
+        allowed = [key for key in groups
+                   if clocked is None or key not in arrivals or arrivals[key] <= clocked + HOP_LATER_PS]
+        if not allowed:
+            allowed = list(groups)
+            later_hops += 1
+        name = min(allowed, key=lambda key: distance(centres[key], here))
+        clocked = arrivals.get(name)
         members = groups.pop(name)
         while members:
             flop = min(members, key=lambda member: distance(location(member), here))
@@ -124,7 +156,7 @@ for index, chain in enumerate(chains):
     clock = "hclk" if index == 7 else "clk"
     lines.append(f"chain {index}  {clock:5s} {len(order):6d} flops  {after:9.1f} um  "
                  f"{order[0].getName()} ... {order[-1].getName()}  "
-                 f"leaf changes {crossings}, {before:.1f} um before")
+                 f"leaf changes {crossings}, {later_hops} to a leaf clocked later, {before:.1f} um before")
 
 # A buffer on a shift net that drives nothing after the new stitching goes,
 # with its output net. Repair after the tree buffers the new shift nets.
