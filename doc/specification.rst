@@ -1053,7 +1053,11 @@ extracted arrivals of run R9. The root cells are placed beside the root
 gates before the tree is built. The tree builder then builds one tree for
 each root cell's net, and its own latency balance is left off, since it
 pads every branch to the slowest one that it estimates. The top buffer
-drives the root cells directly, without the builder's second level.
+drives the root cells directly, without the builder's second level. The
+builder drives every leaf with its largest buffer (``BUFx16f``), about 14
+registers on a few um of wire; each buffer that drives registers alone is
+then made a ``BUFx6f`` (697 of them), which keeps the clock-pin slew under
+50 ps at SS and takes 124 um2 and most of the leaves' clock power off.
 
 The fine-gated registers sit below a gate and its two-level subtree, and
 arrive last. They set the target. A fine gate whose registers arrive more
@@ -1061,11 +1065,19 @@ than half a 20 ps step before the fine-gated mean gets a buffer ahead of
 its clock pin. Each other root cell whose registers arrive early on average
 gets buffers ahead of it until its mean is within half a step of the
 target. A tree buffer whose leaves arrive more than 20 ps after the mean is
-fed from one level higher. The SRAM branch runs a 200 um trunk with a
+fed from one level higher, and so is each leaf buffer with a port register
+more than 30 ps after the mean at SS, which leaves about 14 ps for
+extraction after routing to move it (up to 6 ps in run R19). The SRAM branch runs a 200 um trunk with a
 repeater halfway to a buffer at the middle of the SRAM clock pins, which
 drives one buffer beside each SRAM's clock pin, and is delayed where it
 reaches the SRAMs before the target. Nets that drive only tree cells carry
 twice the usual spacing.
+
+The scan chains are stitched again after the tree, each taking the
+registers of one leaf in turn. From a leaf, a chain goes on to the nearest
+leaf whose mean arrival at FF is at most 5 ps later, and to the nearest of
+all only when none is left, so that few shift paths launch from an early
+leaf into a late one.
 
 12.3 Latency and Hold
 ---------------------

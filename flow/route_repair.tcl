@@ -7,6 +7,7 @@
 # route_repair_finish.tcl.
 
 source flow/load.tcl
+source flow/stage_report.tcl
 read_design_db 5_route.odb
 set ::clock_tree_built 1
 read_checked_sdc constraints/trv_tile_flow.sdc
@@ -21,6 +22,50 @@ foreach corner $corners {
 }
 puts [format "routed: wns ss %.1f ps, whs ff %.1f ps" \
     [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
+
+# ============================================================================
+# Port registers on the routed tree
+# ============================================================================
+
+# The port budgets hold a register on a port path within 44.45 ps of the
+# mean arrival. A leaf buffer with such a register more than
+# route_port_trim after the mean at SS on the routed wires is fed from one
+# level further up, as at the tree stage, and the two nets whose loads
+# change are routed again with the repair's.
+set route_port_trim 40.0
+set latencies [dict get [register_latencies] clk ss]
+set mean_ss [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+set port_cells {}
+foreach name [port_registers] { dict set port_cells $name 1 }
+set leaf_late {}
+foreach name [dict keys $port_cells] {
+    if {![dict exists $latencies $name/CLK]} continue
+    set late [expr {[dict get $latencies $name/CLK] - $mean_ss}]
+    if {$late < $route_port_trim} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} { set inst [$block findInst $name] }
+    if {$inst eq "NULL"} { error "port register $name is not in the database" }
+    set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    if {![string match clkbuf_* [$leaf getName]]} continue
+    dict set leaf_late [$leaf getName] [expr {max($late, [dict exists $leaf_late [$leaf getName]] ? [dict get $leaf_late [$leaf getName]] : 0)}]
+}
+set clock_nets {}
+dict for {name late} $leaf_late {
+    set leaf [$block findInst $name]
+    set input [$leaf findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        puts "WARNING: leaf $name with a port register $late ps late has no tree buffer above it"
+        continue
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    dict set clock_nets [[$input getNet] getName] [$input getNet]
+    dict set clock_nets [$upper getName] $upper
+    $input disconnect
+    $input connect $upper
+    puts [format "%s: port register %.1f ps late at SS, leaf now on %s" $name $late [$upper getName]]
+}
+puts "[dict size $leaf_late] leaf buffers of late port registers fed a level higher"
 
 # ============================================================================
 # Repair
@@ -161,6 +206,7 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -end_incremental
+dict for {name net} $clock_nets { dict set touched $name $net }
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -184,6 +230,7 @@ foreach name [dict keys $touched] { puts $handle $name }
 close $handle
 set report [open $build_dir/repair/repair.txt w]
 puts $report [format "%-24s %10s" item value]
+puts $report [format "%-24s %10d" port_leaves_raised [dict size $leaf_late]]
 puts $report [format "%-24s %10d" drivers_upsized [llength $upsized]]
 puts $report [format "%-24s %10d" cells_changed [llength $changed]]
 puts $report [format "%-24s %10d" nets_to_route [dict size $touched]]
