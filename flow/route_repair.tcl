@@ -98,7 +98,18 @@ proc slew_drivers {limit} {
     set drivers {}
     foreach line [split $text \n] {
         if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-        set pin [get_pins $name]
+        # An output port's pin counts too, and its net's driver is the port
+        # buffer.
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set bterm [[ord::get_db_block] findBTerm $name]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "slew violator $name is neither a pin nor a port" }
+            set driver [[$bterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} { error "output port $name has no driving cell" }
+            set cell [get_cells [string map {[ \\[ ] \\]} [[$driver getInst] getName]]]
+            dict set drivers [get_full_name $cell] $cell
+            continue
+        }
         set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
         if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
         foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
