@@ -17,6 +17,9 @@ for name, text in (("scan_cut", "cut the scan input of one flop in a chain"),
     command = commands.add_parser(name, help=text)
     command.add_argument("source")
     command.add_argument("target")
+moved = commands.add_parser("pin_moved", help="move the first pin of a LEF one track up")
+moved.add_argument("source")
+moved.add_argument("target")
 reset = commands.add_parser("no_reset", help="take the reset off one control flop of a netlist")
 reset.add_argument("source")
 reset.add_argument("target")
@@ -89,6 +92,24 @@ if arguments.command == "outline":
 
 if arguments.command in ("scan_cut", "slvt", "slices", "outline"):
     odb.write_db(database, arguments.target)
+    sys.exit(0)
+
+# ============================================================================
+# LEF fault
+# ============================================================================
+
+# The first rectangle of the first pin moves up by one M6 track (0.216 um).
+if arguments.command == "pin_moved":
+    text = open(arguments.source).read()
+    start = text.index("  PIN ")
+    match = re.compile(r"RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;").search(text, start)
+    if match is None:
+        sys.exit("make_faults: no pin rectangle in " + arguments.source)
+    x0, y0, x1, y1 = (float(value) for value in match.groups())
+    moved_rect = "RECT  %g %g %g %g ;" % (x0, y0 + 0.216, x1, y1 + 0.216)
+    with open(arguments.target, "w") as handle:
+        handle.write(text[:match.start()] + moved_rect + text[match.end():])
+    print("first pin rectangle moved from %g %g to %g %g" % (x0, y0, x0, y0 + 0.216))
     sys.exit(0)
 
 # ============================================================================

@@ -45,6 +45,7 @@ checks=(
   "outline_floorplan|600|4:3|openroad -python -exit scripts/check_layout.py --name outline_floorplan outline $floorplan"
   "outline_final|600|4:3|openroad -python -exit scripts/check_layout.py --name outline_final outline $floorplan --final $final_db"
   "start_utilization|600|54+-1%|openroad -python -exit scripts/check_layout.py --name start_utilization utilization $floorplan"
+  "lef_pins_final|600|equal|scripts/check_lef_pins.py --name lef_pins_final views/trv_tile_1_1.lef $build/6_final.lef"
 )
 
 # The checks run side by side, CHECK_JOBS at a time, each with its own log.

@@ -30,6 +30,7 @@ make_fault scan_cut "$build/3_place.odb" "$work/place_scan_cut.odb"
 make_fault slvt "$build/3_place.odb" "$work/place_slvt.odb"
 make_fault slices "$build/3_place.odb" "$work/place_slices.odb"
 make_fault outline "$build/2_floorplan.odb" "$work/floorplan_outline.odb"
+make_fault pin_moved "$build/6_final.lef" "$work/final_pin_moved.lef"
 
 # ============================================================================
 # Checks
@@ -45,6 +46,7 @@ faults=(
   "slices_fault|$layout --name slices_fault slices $work/place_slices.odb"
   "outline_fault|$layout --name outline_fault outline $work/floorplan_outline.odb"
   "start_utilization_fault|$layout --name start_utilization_fault utilization $work/floorplan_outline.odb"
+  "lef_pins_fault|scripts/check_lef_pins.py --name lef_pins_fault views/trv_tile_1_1.lef $work/final_pin_moved.lef"
 )
 
 missed=0

@@ -33,12 +33,13 @@ max    = 8890
 # ------------------------------------------------------------------------------
 
 # views/trv_tile_1_1.lef is release 1.1's hand-off LEF, written by
-# flow/abstract.tcl on the ECO database of commit ed4ca21 (run R18). Its
-# obstructions cover the whole core on every layer in use, so the whole
-# abstract of a later release can equal it.
-[[rebuilt]]
-committed = "views/trv_tile_1_1.lef"
-built     = "$build/6_final.lef"
+# flow/abstract.tcl on the ECO database of commit ed4ca21 (run R18). The
+# whole abstract of 1.2 cannot equal it: the obstructions on the implant
+# layers end at the top of the highest cell, 146.237 um in 1.1 and
+# 146.129 um in 1.2 (run R21), so a [[rebuilt]] entry fails on them. The
+# outline, the pins, their shapes and their order are compared instead by
+# the project check lef_pins_final (scripts/check_lef_pins.py), which fails
+# on a pin moved by one track.
 
 # ------------------------------------------------------------------------------
 # Reset crossing runs
