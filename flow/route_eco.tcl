@@ -104,7 +104,36 @@ foreach pin_name [slew_violators] {
 set slew_after [llength [slew_violators]]
 puts "$slew_before pins over their slew limit before, $slew_after after"
 
+# Register clock pins are held to 60 ps of slew at TT, a corner that the
+# flow does not load. On R21's final database the worst pin read 71.2 ps
+# at SS with the flow's extraction and 60.1 ps at TT in sign-off, a ratio
+# of 1.184. A leaf buffer that drives a register clock pin over 95% of the
+# limit so scaled to SS takes its SLVT twin, which has the same footprint
+# and keeps the wires; its registers then arrive a few ps earlier.
+set clock_slew_limit_ss [expr {0.95 * 60.0 * 1.184}]
 set block [ord::get_db_block]
+set clock_leaves {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= $clock_slew_limit_ss} continue
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    set name [$leaf getName]
+    set leaf_master [[$leaf getMaster] getName]
+    if {![string match BUF*_ASAP7_75t_L $leaf_master] || [dict exists $clock_leaves $name]} continue
+    set twin [string map {_ASAP7_75t_L _ASAP7_75t_SL} $leaf_master]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+    dict set clock_leaves $name [format "%s to %s, clock pin slew %.1f ps at SS" $leaf_master $twin $slew]
+}
+dict for {name text} $clock_leaves { puts "$name: $text" }
+
 set report [open $reports_dir/5_3_eco.txt w]
 puts $report [format "%-24s %10s" item value]
 puts $report [format "%-24s %10.1f" wns_ss_before_ps $wns_before]
@@ -113,9 +142,13 @@ puts $report [format "%-24s %10.1f" whs_after_ps [sta::worst_slack -min]]
 puts $report [format "%-24s %10d" slew_pins_before $slew_before]
 puts $report [format "%-24s %10d" slew_pins_after $slew_after]
 puts $report [format "%-24s %10d" cells_to_slvt [dict size $swapped]]
+puts $report [format "%-24s %10d" clock_leaves_to_slvt [dict size $clock_leaves]]
 puts $report [format "%-24s %10.1f" minutes [expr {([clock seconds] - $start) / 60.0}]]
 dict for {name master} $swapped {
     puts $report "swapped $name $master"
+}
+dict for {name text} $clock_leaves {
+    puts $report "clock leaf $name $text"
 }
 close $report
 puts [exec head -8 $reports_dir/5_3_eco.txt]
