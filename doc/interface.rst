@@ -27,6 +27,11 @@ Words keep their order within a ray, and the order between rays is free
 Section and table numbers marked "datasheet" refer to the Traversal Tile
 trv_tile Datasheet. Values are given for ``NumSlots`` equal to 64.
 
+Release 1.2 keeps the ports, budgets, registers and ordering rules of
+release 1.1 unchanged. Only the clock tree behind the budgets differs: the
+mean register arrival that every budget counts from is earlier, so the top
+balances the tile's clocks to a new point (integration notes, section 4).
+
 2 Ports
 =======
 
