@@ -5,19 +5,19 @@ trv_tile,bench_idle_start_ns,6270.32
 trv_tile,bench_load_end_ns,5382.82
 trv_tile,bench_load_start_ns,3313.75
 trv_tile,bench_visits_per_cycle,0.9878
-trv_tile,cell_area_um2,9162.73
+trv_tile,cell_area_um2,8965.01
 trv_tile,core_area_um2,27820.7
 trv_tile,die_area_um2,29296.2
-trv_tile,excepted_endpoints,408
+trv_tile,excepted_endpoints,416
 trv_tile,exceptions,18
-trv_tile,hold_slack_ns,0.003367
+trv_tile,hold_slack_ns,0.006169
 trv_tile,max_delays_ns,13.389
 trv_tile,period_ns,0.889
-trv_tile,power_mw,78.2182
-trv_tile,setup_slack_ns,0.01255
-trv_tile,synth_cells,56560
-trv_tile,timed_endpoints,49080
-trv_tile,wire_length_um,463073
+trv_tile,power_mw,75.5815
+trv_tile,setup_slack_ns,0.008628
+trv_tile,synth_cells,56583
+trv_tile,timed_endpoints,49112
+trv_tile,wire_length_um,459506
 trv_tile_eco1,bench_cycles,9834
 trv_tile_eco1,bench_idle_end_ns,8581.07
 trv_tile_eco1,bench_idle_start_ns,6270.32

@@ -87,6 +87,11 @@ run_bench "$work/dump_idle.log" +dump_start_ns="$idle_start" +dump_end_ns="$idle
 # Power
 # ============================================================================
 
+# OpenSTA's VCD reader stops on the power top's real variables.
+for vcd in "$work/load.vcd" "$work/idle.vcd"; do
+  python3 scripts/vcd_drop_reals.py "$vcd" || verdict FAIL - "cannot filter $vcd"
+done
+
 cat > "$work/power.tcl" <<EOF
 set netlist  {$netlist}
 set load_vcd {$work/load.vcd}
