@@ -133,3 +133,175 @@ R20's global route gave -15.4 ps at SS and a mean of 327.9 ps with
 43.8 ps of port offset. On R21's routed wires the latest port register is
 again under the fill response register's bank subtree, 49.2 ps after the
 mean, where the tree-stage estimate put it within 35.3 ps.
+
+4 Repair after Routing
+======================
+
+The repair reads the routed stage's extraction. On R21 it fed three leaf
+buffers of the fill response register a level higher (their latest port
+registers 49.2, 40.1 and 40.9 ps after the mean at SS), gave six drivers a
+stronger cell (among them the port buffer of ``node_req_addr[20]``, whose
+pin read 361.5 ps of slew against 320), and found 285 endpoints within the
+8 ps hold margin at FF, which took 96 hold buffers. The 198 changed cells
+and the two nets that had lost their wires otherwise (a pin swap) gave 400
+nets, and only those were routed again, by the ECO route of release 1.1
+(``flow/eco_route_rounds.tcl``), with every other wire held.
+
+.. table:: Table 5. ECO route of the repair
+
+   ================================== ============================================
+   Round                              Result
+   ================================== ============================================
+   1, 400 nets                        router 0 violations; the DRC check of the
+                                      result found 8 new markers between a listed
+                                      and a held net; 4 held nets released,
+                                      1,900 s
+   2, 404 nets                        0 violations, no new marker between two
+                                      objects, 7 new markers on one net only
+                                      (end-of-line and same-net spacing, as in
+                                      ECO 1), 1,690 s
+   Whole stage                        3,612 s, peak 40.7 GB (``/usr/bin/time``)
+   ================================== ============================================
+
+The comparison with the input found only the 404 listed nets changed, all
+routed and connected, and no instance moved except by the repair. The ECO
+route took longer than a full route of the block (R17: 2,446 s), since each
+of its rounds runs the router over the whole die for nets spread across it;
+what it gains is that the other 61,310 nets keep their wires and their
+extracted timing.
+
+The last ECO (``flow/route_eco.tcl``) found no setup miss and no slew pin.
+R21's first sign-off (below) found one register clock pin at 60.135 ps of
+slew at TT against 60, behind a ``BUFx6f`` leaf; the stage now gives its
+SLVT twin (same footprint, wires kept) to each leaf that drives a register
+clock pin over 67.5 ps at SS, two leaves here, and the final stages were
+rebuilt on that.
+
+5 Final Database and Sign-off
+=============================
+
+``make signoff RECORD=1 THREADS=12`` on commit feb6332, whose flow inputs
+equal those of the last ECO's commit c196e1b, judged the final database:
+``SIGNOFF OPEN trv_tile (not signed off): 27 passed; open: goals``, with
+the one open item the ``cell_area_um2`` goal, which stands in
+``signoff/pending``. Its figures are now in ``signoff.csv``. Its project
+checks passed 12 of 14; the two idle power checks stopped in OpenSTA's VCD
+reader on the power top's real variables (``Error: stoll``), and passed
+(8.7% placed, 10.6% final) once the check dropped those variables from its
+dumps (commit 422689f). The first sign-off of R21, before the leaf swap and
+the pending update, failed the ``rebuilt`` check (section 6), the clock
+slew above and the goals check's stale power row, and its project checks
+stopped on an unbound variable, since their script was edited while it ran.
+
+.. table:: Table 6. Release 1.1 (R17, R18) against 1.2 (R21), final database
+
+   ================================== ================ ================
+   Figure                             1.1              1.2, R21
+   ================================== ================ ================
+   Sign-off power, workload window    78.22 mW         75.58 mW (-3.4%)
+   Sign-off cell area                 9,162.7 um2      8,965.0 um2 (-2.2%)
+   Power, loaded window, TT (check):
+   - sequential                       16.8 mW          16.8 mW
+   - combinational                    13.0 mW          12.9 mW
+   - clock                            8.88 mW          6.44 mW
+   - macros                           22.0 mW          22.0 mW
+   - standard cells, idle to loaded   11.9%            10.6% (36.2 mW)
+   Cells by kind (count, um2):
+   - clock buffers                    973, 300.1       969, 167.1
+   - clock gates                      80, 22.2         80, 22.2
+   - registers                        11,706, 4,267.1  11,706, 4,266.9
+   - hold cells                       2,843, 267.7     2,243, 215.9
+   - repair buffers                   2,579, 248.7     2,545, 233.3
+   - port buffers                     786, 57.8        787, 57.7
+   - logic                            41,838, 4,003.2  41,861, 4,001.9
+   - total                            60,805, 9,166.8  60,191, 8,964.9
+   Hold cells: input port, register,  940, 1,103, 800  1,425, 244, 574
+   scan input
+   Hold cells within 20 ps of setup   3                0, worst +38.4 ps
+   ``clk`` mean, skew, port offset:
+   - SS                               437.6, 48.7,     281.3, 63.6,
+                                      26.6 ps          43.7 ps
+   - TT (sign-off, mean and port)     327.4, 23.6 ps   210.5, 35.7 ps
+   - FF                               267.6, 43.7,     171.2, 54.6,
+                                      22.6 ps          32.8 ps
+   ``hclk`` mean at SS, TT, FF        120.9, --, 72.0  123.0, 91.0, 73.0 ps
+   Clock-pin slew at TT, worst        not recorded     57.6 ps (limit 60)
+   Setup WNS SS, TT, FF (func)        +12.6, --, -- ps +8.6, +138.2,
+                                                       +197.4 ps
+   Hold WHS SS, TT, FF (func)         --, --, +3.4 ps  +20.8, +13.0,
+                                                       +6.2 ps
+   Wire length (sign-off)             463,073 um       459,506 um
+   ================================== ================ ================
+
+The 1.1 power groups and cells are R18's rebuild of 1.1 (``r18_baseline.rst``),
+the sign-off figures R17's. The 1.2 cells by kind come from
+``scripts/implementation_report.tcl`` on the final database with its
+extraction. The hold cells of 1.2 count those of the tree repair (1,603),
+of the hold repair at global route and of the repair after routing (96). The
+input-port class takes 1,425 of them against 940 in 1.1, since with the
+lower latency the tree repair's cells on register paths are fewer and the
+class of a cell is that of its worst path.
+
+``r21_paths.txt`` holds the worst ``clk`` setup and hold paths at SS and
+FF on the final database. Sign-off's worst setup path at SS is
+``u_fetch.rsp_data_q[277]`` to ``u_fetch.fill_index_q[19]`` (+8.6 ps), and
+its worst hold path at FF ``ahb_haddr[3]`` to ``u_ctrl.held_index[1]``
+(+6.2 ps). The port offset at SS is 43.7 ps against the 44.45 ps window
+(``u_fetch.rsp_data_q[273]``, under the fill response register's bank
+subtree), a margin of 0.7 ps.
+
+``r21_final.png`` is the final layout by unit, and ``r21_tree.png`` the
+clock tree of the final database (``flow/tree_picture.tcl``): trunk nets
+in green, leaf nets in yellow, the SRAM branch in the third colour and the
+tree's cells in magenta.
+
+6 Pin Compatibility
+===================
+
+The hand-off LEF of R21 differs from 1.1's (``views/trv_tile_1_1.lef``)
+only in the obstructions of the implant layers, which end at the top of
+the highest cell: 146.129 um against 146.237 um. Sign-off's ``rebuilt``
+check compares the whole file and failed, so the comparison is the project
+check ``lef_pins_final`` (``scripts/check_lef_pins.py``): outline, class,
+site, and every pin in order with its direction, use and shapes. It passed
+824 of 824 pins on R21, and failed on a copy with the first pin moved by
+one M6 track (``make_faults.py pin_moved``, ``lef_pins_fault``).
+
+7 Run Times
+===========
+
+.. table:: Table 7. Stage times of R21, 12 threads
+
+   ============================ ========= ==========
+   Stage                        Time      Peak
+   ============================ ========= ==========
+   Synthesis (R20)              40 s      0.3 GB
+   Floorplan (R20)              64 s      1.5 GB
+   Global placement (R20)       658 s     1.5 GB
+   Tree                         444 s     2.2 GB
+   Tree repair                  304 s     1.7 GB
+   Global route                 245 s     2.3 GB
+   Detailed route               2,750 s   26.7 GB
+   Repair after routing         51 s      2.6 GB
+   ECO route of the repair      3,612 s   40.7 GB
+   Repair finish, extraction    60 s      2.1 GB
+   Last ECO, finish, views      about 5 min
+   Sign-off with project checks about 12 min
+   ============================ ========= ==========
+
+8 Not Run or Open
+=================
+
+- The cell area goal is missed: 8,965 um2 against 8,890 (2.2% below 1.1,
+  not 3%). It stands in ``signoff/pending`` with its three attempts and
+  what limits it.
+- The tree targets of the project's own clock report are missed at SS:
+  skew 63.6 ps against 50, and the SRAMs lead by 40.6 to 46.6 ps at FF on
+  the tree stage against 60. No hold cell of the final database drives an
+SRAM pin. The port
+  offset at SS passes by 0.7 ps.
+- The scan-input class fell from 259 to 163 misses before repair, not to
+  the 129 that the plan asks.
+- The ECO route of the repair took 3,612 s, longer than a full route.
+- The clean-checkout release run of the commit with this record is R22
+  (``release_1_2.rst``).
