@@ -68,6 +68,10 @@ figures are sign-off's, with extracted parasitics.
                                        not signed
    R19   1.2 clock tree from the pin   detailed   -7.4    -0.010     -4.3     0          0     9,039        r19_tree
                                        route
+   R20   BUFx6f leaves, port trim      global     -15.4   --         --       0          --    8,907        r21_release_1_2
+                                       route
+   R21   1.2, restitch by arrival,     final,     +8.6    0          +6.2     0          0     8,965        r21_release_1_2
+         repair by ECO route           sign-off
    ===== ============================= ========== ======= ========== ======== ========== ===== ============ =============
 
 The cell area is the synthesized standard-cell area before placement, and
@@ -110,4 +114,11 @@ the placement of the folded design, then ``make
 build/trv_tile/5_1_grt.odb`` with 8 threads and ``make final views`` with
 12 threads on the commit that adds its record. R19's figures are those of
 its detailed route before the repair after routing, on the route's
-extracted parasitics, and its cell area is that after the tree repair.
+extracted parasitics, and its cell area is that after the tree repair. R20
+is ``make`` from synthesis to detailed route with 12 threads on commit
+4e60f8e, stopped during detailed route; its cell area is that after the
+tree repair. R21 is ``make synth floorplan place cts route final views``
+with 12 threads on commit e7007e5 on R20's placement, taken on from the
+repair after routing on commit bbfff00 and from the last ECO on commit
+c196e1b, then ``make signoff RECORD=1 THREADS=12`` on commit feb6332; its
+figures are sign-off's.
