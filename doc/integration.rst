@@ -121,21 +121,28 @@ minimum and maximum are taken over the register clock pins, with the SRAMs
 and the clock gates left out, and skew is the maximum less the minimum. The
 last column is the largest distance from the mean of a register on a port
 path. The SS and FF rows come from the flow's clock report on the final
-layout of run R12. The TT row comes from the clocks check of R12's sign-off
-run, which reports the mean and the port registers only.
+layout, the TT rows from the clocks check of sign-off, which reports the
+mean and the port registers only: run R12 for release 1.1 (and 1.0), run
+R21 for release 1.2.
 
-.. table:: Table 3. Clock insertion delay, run R12 (ps)
+.. table:: Table 3. Clock insertion delay (ps)
 
-   ====== ====== ======== ========= ========= ========= ===============
-   Clock  Corner Mean     Minimum   Maximum   Skew      Port registers'
-                 arrival                                worst offset
-   ====== ====== ======== ========= ========= ========= ===============
-   clk    SS     437.6    415.5     464.2     48.7      26.6
-   clk    TT     327.4    not given not given not given 23.6
-   clk    FF     267.6    248.9     292.6     43.7      22.6
-   hclk   SS     120.9    114.7     129.6     15.0      8.8
-   hclk   FF     72.0     68.2      75.9      7.8       3.9
-   ====== ====== ======== ========= ========= ========= ===============
+   ======= ====== ====== ======== ========= ========= ========= ===============
+   Release Clock  Corner Mean     Minimum   Maximum   Skew      Port registers'
+                         arrival                                worst offset
+   ======= ====== ====== ======== ========= ========= ========= ===============
+   1.1     clk    SS     437.6    415.5     464.2     48.7      26.6
+   1.1     clk    TT     327.4    not given not given not given 23.6
+   1.1     clk    FF     267.6    248.9     292.6     43.7      22.6
+   1.1     hclk   SS     120.9    114.7     129.6     15.0      8.8
+   1.1     hclk   FF     72.0     68.2      75.9      7.8       3.9
+   1.2     clk    SS     281.3    261.4     325.0     63.6      43.7
+   1.2     clk    TT     210.5    not given not given not given 35.7
+   1.2     clk    FF     171.2    149.4     204.0     54.6      32.8
+   1.2     hclk   SS     123.0    118.1     128.1     10.0      5.2
+   1.2     hclk   TT     91.0     not given not given not given 4.7
+   1.2     hclk   FF     73.0     68.5      77.2      8.8       4.5
+   ======= ====== ====== ======== ========= ========= ========= ===============
 
 The port budgets count from the mean arrival, so the top must clock the
 block's mean register together with the registers of the neighbours. The
@@ -146,17 +153,27 @@ with the corner, so the balance must hold at each corner that the top signs
 off. The minimum and maximum clock tree paths of the Liberty views are not
 the balance point.
 
+A top that takes release 1.2 in place of 1.1 must move its balance point
+for ``clk``: the block's mean arrives 156.3 ps earlier at SS, 116.9 ps
+earlier at TT and 96.4 ps earlier at FF, so the top's clock reaches the
+block's ``clk`` pin that much later relative to its neighbours' registers
+than for 1.1. ``hclk`` moves by 2.1 ps at SS and 1.0 ps at FF, within the
+balance of any top. The Liberty views of 1.2 carry the new clock-to-output
+and setup arcs and must be taken with it.
+
 The block's timing covers the offset of its port registers from the mean.
-The sign-off bar for that offset is 5% of the period, 44.45 ps for ``clk``,
-and run R12 keeps within 26.6 ps of it at every corner.
+The sign-off bar for that offset is 5% of the period, 44.45 ps for ``clk``.
+Run R12 (1.1) keeps within 26.6 ps of the mean at every corner, and run R21
+(1.2) within 43.7 ps.
 
 The SRAM clock pins are fed by a separate branch, tapped from the ``clk``
 port net beside the root buffer. Buffers ahead of the branch set the SRAMs
 60 ps ahead of the mean register at FF (flow settings), so that the SRAMs'
 50 ps input hold needs no hold buffers, and each SRAM's own tap is delayed
 toward that lead. After the clock tree of runs R11 and R12, with estimated wires,
-the SRAM pins led by 58.0 to 67.8 ps at FF. The lead after routing is not
-reported. The lead is internal to the block and asks
+the SRAM pins led by 58.0 to 67.8 ps at FF. In release 1.2 (run R21) they
+lead by 40.6 to 46.6 ps after the tree, and no hold cell of the final
+layout drives an SRAM pin. The lead after routing is not reported. The lead is internal to the block and asks
 nothing of the top.
 
 5 Supplies
@@ -297,6 +314,13 @@ so a top floorplanned with 1.0 takes the 1.1 views in place of the 1.0
 ones. In run R15 the LEF abstract of 1.1 was identical to that of 1.0,
 while the Liberty views differ in area, arcs and pin capacitances, so the
 timing, parasitic and netlist views must all be taken from 1.1.
+
+Release 1.2 is handed over as the same files, written from run R21's final
+database. Its ports, pin shapes, pin order and outline equal those of 1.1
+(the project check ``lef_pins_final``); its LEF differs from 1.1's only in
+the obstructions of the implant layers, which end 0.108 um lower. Its
+timing, parasitic and netlist views differ from 1.1's and must all be
+taken from 1.2, with the new clock balance point of section 4.
 
 Each Liberty view is written in a session that loads its corner alone,
 because a view written with several corners loaded takes the slow corner's

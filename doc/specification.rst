@@ -1115,30 +1115,50 @@ neighbours in different branches, with little shared path.
 ------------------
 
 Table 23 gives the register clock arrivals of release 1.1 as sign-off
-measures them on the final layout of run R12, and those of release 1.2's
-tree in run R19 after the tree stage, on estimated wires. On R19's detailed
-route, before the repair after routing and with the route's extraction,
-the mean is 284.0 ps at SS and 175.0 ps at FF, the skew at SS 68.3 ps, and
-the port registers lie within 48.5 ps of the mean at SS, over the 44.45 ps
-window.
+measures them on the final layout of run R12, and those of release 1.2 on
+the final layout of run R21: SS and FF from the flow's clock report with
+the final extraction, TT from sign-off's ``clocks`` check, which reports
+the mean and the port registers.
 
 .. table:: Table 23. Clock arrivals of ``clk``
 
    ======== ============================== ==============================
-   Corner   1.1, R12, sign-off             1.2, R19, tree stage
+   Corner   1.1, R12, sign-off             1.2, R21, final layout
    ======== ============================== ==============================
-   SS       437.6 ps mean, 48.7 ps skew,   273.1 ps mean, 62.6 ps skew,
-            port registers 26.6 ps         port registers 42.7 ps
-   FF       267.6 ps mean, port registers  165.9 ps mean, 54.8 ps skew,
-            22.6 ps                        port registers 36.7 ps
+   SS       437.6 ps mean, 48.7 ps skew,   281.3 ps mean, 63.6 ps skew,
+            port registers 26.6 ps         port registers 43.7 ps
+   TT       327.4 ps mean, port registers  210.5 ps mean, port registers
+            23.6 ps                        35.7 ps
+   FF       267.6 ps mean, port registers  171.2 ps mean, 54.6 ps skew,
+            22.6 ps                        port registers 32.8 ps
    ======== ============================== ==============================
 
-In release 1.1 the SRAMs take their clock 58 to 68 ps before the mean at FF
-and ``hclk`` arrives at 120.9 ps at SS, with its port registers within
-8.8 ps of the mean. In trial T13 the SRAMs lead by 44 to 50 ps, short of
-the 60 ps target, and ``hclk`` arrives at 124.9 ps with 6.9 ps of skew.
-The trial's skew comes from the fill response register's subtree (up to
-315.8 ps), and both misses are open work of release 1.2.
+Release 1.2 meets the mean and port-register targets of Table 21 at every
+corner, the port registers at SS by 0.7 ps, and misses the skew target at
+SS (63.6 ps against 50). The latest registers sit under the fill response
+register's bank subtree. After the tree stage the SRAMs lead the mean by
+40.6 to 46.6 ps at FF, short of the 60 ps target, and no hold cell of the
+final layout drives an SRAM pin. The worst register clock-pin slew is
+57.6 ps at TT against sign-off's 60 ps. ``hclk`` arrives at 123.0 ps at SS,
+91.0 ps at TT and 73.0 ps at FF, with its port registers within 5.2 ps of
+the mean.
+
+Table 24 gives the hold misses before repair by class against Table 22.
+
+.. table:: Table 24. Hold misses at FF before repair, measured
+
+   ============== ============== ============== ==============
+   Class          Release 1.1    Release 1.2    Target of 1.2
+   ============== ============== ============== ==============
+   Input port     841, -55.6 ps  835, -51.2 ps  stays
+   Register       382, -29.2 ps  41, -7.2 ps    at most 191
+   Scan input     259, -46.7 ps  163, -28.8 ps  at most 129
+   ============== ============== ============== ==============
+
+The register class fell further than derived. The scan-input class did
+not halve: every remaining miss is a shift path between two leaves, where
+a hop to a leaf clocked only a few ps later already misses, since two
+unshared branches carry the derates (run R21's record, section 1).
 
 13 Verification
 ===============
