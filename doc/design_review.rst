@@ -270,27 +270,27 @@ with its failing case and the fix now in the plan.
                   so ``patch`` stopped CI before any check.    into ``signoff/trv_tile.toml``.
                   The main configuration also lacked the
                   crossing entries of the reset handshake.
-   P2   serious   The gate models of ``tb/gate/`` cover the L  Power is recovered by downsizing and by fewer   project checks on the 1.2 final netlist
+   P2   serious   The gate models of ``tb/gate/`` cover the L  Power is recovered by downsizing and by fewer   project checks on R21's final netlist
                   and SL cells only. A power recovery that     repair buffers, in LVT and SLVT. Leakage is a
-                  swapped cells to RVT would fail the scan     small part of power at TT, where power is
+                  swapped cells to RVT would fail the scan     small part of power at TT, where power is       (14 of 14, SLVT 0.4%)
                   shift, four-state and idle power checks, and judged.
                   the locked testbench cannot change.
-   P3   serious   A goal still pending after three attempts    ``make signoff RECORD=1`` renews the record     release record of 1.2
-                  fails ``--release``, and a 3% cut moves      before the release run. A goal that stays
+   P3   serious   A goal still pending after three attempts    ``make signoff RECORD=1`` renews the record     R21's record run (SIGNOFF OPEN, goals
+                  fails ``--release``, and a 3% cut moves      before the release run. A goal that stays       only) and the release record of 1.2
                   power past the record check's 2% of          missed is released by ``make signoff`` without
                   ``runs/signoff.csv``.                        the release bars, ending SIGNOFF OPEN with only
                                                                that row open, and the README says so.
    P4   serious   Clocking the input-port registers early was  No early clocking. The hold target is set by    hold misses and cells by class in each 1.2
-                  taken as untried. Run R12's trial did it:    class: the input-port class stays, the register run record (R19 Table 2)
+                  taken as untried. Run R12's trial did it:    class: the input-port class stays, the register run records (R19 Table 2, R21 Table 3)
                   826 of 843 misses stayed, the worst at -53.0 and scan-input classes must at least halve, and
                   ps, hold cells fell 6.5% and skew at SS rose the datasheet derives before the run what the
                   to 57.1 ps. With the minimum input delay at  new latency leaves of each.
                   0 ps, the port window cannot give those
                   registers 30 to 55 ps.
-   P5   serious   A ``[frozen]`` start from 1.1 does not exist 1.1's LEF is committed with its generator and   ``rebuilt`` in the 1.2 release run (passed
-                  in a clean checkout that builds only 1.2,    compared with 1.2's, by ``[[rebuilt]]`` where   on R18's own LEF); README section 5
-                  and 1.0 or 1.1 rebuilt beside the lock fails the whole LEF can be equal, or else by a
-                  the ``lock`` check, since the locked bench   project check of outline, pins and pin order.
+   P5   serious   A ``[frozen]`` start from 1.1 does not exist 1.1's LEF is committed with its generator and   project check ``lef_pins_final`` on R21
+                  in a clean checkout that builds only 1.2,    compared with 1.2's, by ``[[rebuilt]]`` where   (824 of 824 pins, fails on a moved pin);
+                  and 1.0 or 1.1 rebuilt beside the lock fails the whole LEF can be equal, or else by a        ``rebuilt`` failed on R21's implant
+                  the ``lock`` check, since the locked bench   project check of outline, pins and pin order.   obstructions; README section 5
                   is now the folded 1.1 bench.                 The README rebuilds old releases in a clone
                                                                with no lock folder beside it.
    ==== ========= ============================================ =============================================== ==========================================

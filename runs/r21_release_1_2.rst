@@ -285,8 +285,8 @@ one M6 track (``make_faults.py pin_moved``, ``lef_pins_fault``).
    Repair after routing         51 s      2.6 GB
    ECO route of the repair      3,612 s   40.7 GB
    Repair finish, extraction    60 s      2.1 GB
-   Last ECO, finish, views      about 5 min
-   Sign-off with project checks about 12 min
+   Last ECO, finish, views      5 min     2.9 GB
+   Sign-off, project checks     12 min    --
    ============================ ========= ==========
 
 8 Not Run or Open
@@ -298,8 +298,7 @@ one M6 track (``make_faults.py pin_moved``, ``lef_pins_fault``).
 - The tree targets of the project's own clock report are missed at SS:
   skew 63.6 ps against 50, and the SRAMs lead by 40.6 to 46.6 ps at FF on
   the tree stage against 60. No hold cell of the final database drives an
-SRAM pin. The port
-  offset at SS passes by 0.7 ps.
+  SRAM pin. The port offset at SS passes by 0.7 ps.
 - The scan-input class fell from 259 to 163 misses before repair, not to
   the 129 that the plan asks.
 - The ECO route of the repair took 3,612 s, longer than a full route.
