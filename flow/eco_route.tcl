@@ -173,6 +173,31 @@ if {[llength $conflicts]} {
 # a DRC check of the whole die takes 26 GB more (OOM in a trial on R19's
 # repair, whose hold buffers lie all over the die).
 if {[run_step detail $openroad -no_init -exit flow/eco_route_detail.tcl]} {
+    # The router stops at a pin without an access point (DRT-1231), which
+    # can lie on a held net that the ECO did not touch, beside a moved or
+    # new cell. Such a net loses its wires and joins the list in the next
+    # round of eco_route_rounds.tcl.
+    set stuck {}
+    foreach line [read_lines $eco_dir/detail.log] {
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} continue
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        if {$net eq "NULL"} {
+            puts "ERROR: the pin $pin of DRT-1231 is on no net of the scratch block"
+            exit 1
+        }
+        puts "pin without an access point: $pin, net [$net getName]"
+        dict set stuck [$net getName] 1
+    }
+    if {[dict size $stuck]} {
+        set release [open $eco_dir/release.txt w]
+        foreach name [dict keys $stuck] { puts $release $name }
+        close $release
+    }
     puts "ERROR: the detailed route session failed, see $eco_dir/detail.log"
     exit 1
 }
