@@ -302,8 +302,5 @@ one M6 track (``make_faults.py pin_moved``, ``lef_pins_fault``).
 - The scan-input class fell from 259 to 163 misses before repair, not to
   the 129 that the plan asks.
 - The ECO route of the repair took 3,612 s, longer than a full route.
-- The clean-checkout release run of commit 422689f, R22, had not ended
-  when this record was committed; its synthesis netlist and its
-  placement, tree and global-route databases were byte for byte R21's,
-  and its detailed route had repeated R21's violation counts for four
-  iterations.
+- The clean-checkout release runs are R22 and R23
+  (``release_1_2.rst``); R23's final database is byte for byte R21's.

@@ -72,6 +72,10 @@ figures are sign-off's, with extracted parasitics.
                                        route
    R21   1.2, restitch by arrival,     final,     +8.6    0          +6.2     0          0     8,965        r21_release_1_2
          repair by ECO route           sign-off
+   R22   release run of 59e93be        detailed   --      --         --       0          --    --           release_1_2
+                                       route
+   R23   release run of af3d3ca        final,     +8.6    0          +6.2     0          0     8,965        release_1_2
+                                       sign-off
    ===== ============================= ========== ======= ========== ======== ========== ===== ============ =============
 
 The cell area is the synthesized standard-cell area before placement, and
@@ -121,4 +125,10 @@ tree repair. R21 is ``make synth floorplan place cts route final views``
 with 12 threads on commit e7007e5 on R20's placement, taken on from the
 repair after routing on commit bbfff00 and from the last ECO on commit
 c196e1b, then ``make signoff RECORD=1 THREADS=12`` on commit feb6332; its
-figures are sign-off's.
+figures are sign-off's. R22 is ``make signoff`` with 12 threads in a clean clone of
+commit 59e93be from an empty build folder, which stopped in the ECO route
+of the repair after routing (an earlier attempt on commit 422689f was ended
+with its session during detailed route); its figures are those of its
+detailed route. R23 is ``make signoff`` with 12 threads in a clean clone of
+commit af3d3ca from an empty build folder, beside the lock folder; its
+final database is byte for byte R21's, and its figures are sign-off's.
