@@ -344,10 +344,12 @@ Table 15. Table 9 gives the rules that the neighbours must keep.
    ======================= ===========================================================
    reset source            ``rst_n`` stays low for at least 8 ``clk`` cycles and
                            ``hresetn`` for at least 4 ``hclk`` cycles.
-   clocks                  ``hclk`` runs during and after a main-domain reset.
-                           Until it has run the register crossing's reset
-                           handshake, accesses end with ERROR (datasheet section
-                           10.2). The traversal does not wait for it.
+   clocks                  ``hclk`` may stop only while the bus is idle and
+                           ``rst_n`` is high. It runs from ``rst_n`` falling
+                           until the register crossing's reset handshake has
+                           ended, and until then accesses end with ERROR
+                           (datasheet section 10.2). The traversal does not
+                           wait for the handshake.
    AHB-Lite master         The master is reset by ``hresetn`` through its own
                            synchronizer and starts no transfer before the slave
                            leaves reset, two ``hclk`` edges after ``hresetn``

@@ -101,9 +101,9 @@ Each interface of Table 2 moves one word in every ``clk`` cycle in which its
 valid and ready are both high at the rising edge. A sender holds valid high
 and its data unchanged until the transfer. The tile keeps this rule on its
 own outputs, except that a main-domain reset clears its queues and lowers
-every valid without a transfer. A ready may fall without a transfer. Every
-output is driven from flip-flops, and no path runs from an input port to
-an output port.
+every valid without a transfer, in the cycles given in datasheet Table 15.
+A ready may fall without a transfer. Every output is driven from
+flip-flops, and no path runs from an input port to an output port.
 
 .. table:: Table 2. Interfaces
 
@@ -119,10 +119,12 @@ an output port.
                   datasheet section 3.1  Requests leave in the order the misses were found.
    node response  address [279:256],     ``node_rsp_ready`` is high when the response
                   node [255:0] as in     register is empty and the main domain is out of
-                  datasheet Table 2      reset, so it takes at most one response every 4
-                                         cycles. Every request gets exactly one response
-                                         carrying its address, offered no earlier than the
-                                         cycle after the request transfer.
+                  datasheet Table 2      reset, so it takes at most one response every 2
+                                         cycles, and the next one at the earliest 4 cycles
+                                         after one that fills. Every request gets exactly
+                                         one response carrying its address, offered no
+                                         earlier than the cycle after the request
+                                         transfer.
    leaf           datasheet Table 5,     Leaves wait in a queue of 16. Slot bits [7:6]
                   section 3.4            are 0.
    hit return     datasheet Table 6,     No ready. A word is taken in every cycle in which

@@ -28,6 +28,10 @@ tile visits one node per cycle.
 ``NumSlots`` is 64 in this implementation (section 5.4). The design accepts
 64, 128 and 256.
 
+Section and table numbers marked "interface" refer to the Traversal Tile
+trv_tile Interface, and those marked "integration notes" to the Traversal
+Tile trv_tile Integration.
+
 1.1 Clocks
 ----------
 
@@ -441,11 +445,12 @@ a few advances and a late response could then match again.
 6.2 Fill responses
 ------------------
 
-A response is held in the response register until its bubble has written it
-or it is dropped. ``node_rsp_ready`` is high when that register is empty and
-the main domain is out of reset. The fill rate is therefore at most one fill
-every 4 cycles. When a response is taken into the register, the tile records
-which valid entries, holds excepted, have been sent at that moment. A held
+A request is offered on ``node_req`` from stage 5 of the pass that missed at
+the earliest. A response is held in the response register until its bubble
+has written it or it is dropped. ``node_rsp_ready`` is high when that
+register is empty and the main domain is out of reset. When a response is
+taken into the register, the tile records which valid entries, holds
+excepted, have been sent at that moment. In the next cycle the held
 response is compared only with those recorded entries:
 
 - If it matches a current entry, the scheduler leaves one issue slot empty
@@ -458,6 +463,11 @@ response is compared only with those recorded entries:
   the entry is freed.
 - If it matches no recorded entry, the response is dropped and no entry
   changes.
+
+A response that is dropped frees the register at the end of the compare
+cycle. A response that fills is written at the third ``clk`` edge after it
+was taken, which also frees the register, so the fill rate is at most one
+fill every 4 cycles. Interface Table 2 gives the resulting response rate.
 
 Because an address has at most one entry, a response can match at most one.
 The L1 may answer requests in any order. A response to a request made before
@@ -689,15 +699,16 @@ with the tile disabled and idle.
 -----------
 
 Both resets may be asserted asynchronously. Each is synchronized by two
-flip-flops in its own domain. Every control flip-flop has a synchronous
-reset, while data registers and the synchronizers have none. The flip-flops
-of the reset handshake (section 10.2) have none either, since a reset of
-any one of them would break the handshake. They reach a correct state from
-any start, but in a four-state simulation from unknown values
-``crossing_reset`` and ``reset_confirm`` stay unknown until the first
-access. ``rst_n`` must
-stay low for at least 8 ``clk`` cycles and ``hresetn`` for at least 4
-``hclk`` cycles. Table 15 gives what a reset of one domain alone does.
+flip-flops in its own domain, and the synchronized main reset is called
+``rst``. Every control flip-flop has a synchronous reset, while data
+registers and the synchronizers have none. The flip-flops of the reset
+handshake (section 10.2) have none either, since a reset of any one of them
+would break the handshake. They reach a correct state from any start, but in
+a four-state simulation from unknown values ``crossing_reset`` and
+``reset_confirm`` stay unknown until the first access. ``rst_n`` must stay
+low for at least 8 ``clk`` cycles and ``hresetn`` for at least 4 ``hclk``
+cycles. Table 15 gives what a reset of one domain alone does. Section 10.2
+gives the ERROR window when the two resets overlap.
 
 .. table:: Table 15. Reset of one domain
 
@@ -706,8 +717,16 @@ stay low for at least 8 ``clk`` cycles and ``hresetn`` for at least 4
    ================================ =================================== =====================================
    slots, queues, credits, cache    emptied, valid bits cleared         unchanged, traversal continues
    CTRL, BASE, counters             reset to 0                          unchanged
-   ray, node and hit ports          ready low, hits dropped             unchanged
-   ``leaf_valid``, done valid       low                                 unchanged
+   ray and node response readies    low from the first cycle with       unchanged
+                                    ``rst`` high
+   hit returns                      dropped                             unchanged
+   ``leaf_valid``, done valid       low from the first cycle with       unchanged
+                                    ``rst`` high
+   ``node_req_valid``               low from the second cycle with      unchanged
+                                    ``rst`` high. A request taken at
+                                    the end of the first is answered
+                                    and dropped as interface Table 6,
+                                    row 11 gives.
    AHB slave                        ERROR on every access until the     reset, ``ahb_hreadyout`` high
                                     reset handshake ends
    access waiting on a handshake    ends with ERROR                     abandoned
@@ -820,16 +839,20 @@ most:
   ``crossing_reset`` then waits in ``reset_owed`` until the slave has seen
   the previous end, and the whole handshake runs after that. An access
   accepted in the gap can still end with ERROR.
+- 9 Th + 5 D = 26.9 ns after ``rst`` falls, as after an owed reset, when
+  ``hresetn`` is low at any time during a main reset. An
+  access made after the slave has left its own reset ends with ERROR only
+  within that time. The handshake runs through the fabric reset, because
+  ``reset_confirm`` has no reset and the request is held low.
 
-The handshake assumes that ``clk`` runs, and that ``hclk`` runs during and
-after a main reset. If ``hclk`` stops, the crossing stays in reset until it
-runs again, while the traversal leaves reset with ``rst``. It also assumes
-the maximum delay D on every crossing path, ``hresetn`` low for at least
-4 ``hclk`` cycles, and a slave that raises a request only with the
-acknowledge seen low. Release 1.0 had no reset handshake, and its slave saw
-``rst`` directly. There a write raised in the last ``hclk`` cycle before the
-slave saw the reset could reach ``clk`` up to 8.56 ns after ``rst`` rose and
-be taken after an 8-cycle reset, although it ended with ERROR.
+The handshake assumes that ``clk`` runs and that ``hclk`` stops only as the
+clock rule of integration notes Table 9 allows. It also assumes the maximum
+delay D on every crossing path, ``hresetn`` low for at least 4 ``hclk``
+cycles, and a slave that raises a request only with the acknowledge seen
+low. Release 1.0 had no reset handshake, and its slave saw ``rst`` directly.
+There a write raised in the last ``hclk`` cycle before the slave saw the
+reset could reach ``clk`` up to 8.56 ns after ``rst`` rose and be taken
+after an 8-cycle reset, although it ended with ERROR.
 
 10.3 Clock gating
 -----------------
