@@ -32,7 +32,7 @@ REPORT   := flow/stage_report.tcl
 CORNERS  := ss tt ff
 
 .PHONY: synth floorplan gpl place cts route final ir views handoff signoff check-floorplan check-floorplan-fault check-views \
-        cases model bench ci clean-flow FORCE
+        cases model bench slots ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/1_synth.v
@@ -362,6 +362,10 @@ model:
 bench:
 	signoff run signoff/trv_tile.toml --only design,bench --out build/signoff-bench
 
+# The tile at 256 slots, which sign-off's benches cannot set
+slots:
+	tests/slots/run.sh
+
 # Every result from a clean checkout to the hand-off views, then sign-off
 # with the project checks beside it. Either failing fails the target.
 # RECORD=1 writes the run's figures to runs/signoff.csv. RELEASE=1 adds the
@@ -387,13 +391,16 @@ clean-flow:
 # Continuous integration
 # ============================================================================
 
-# Function checks on the RTL, then the flow through global placement, its
-# early sign-off and the floorplan check with its fault input. Synthesis and
-# placement run beside the function checks, since neither reads the other.
+# Function checks on the RTL, then the flow through global placement, the
+# planted faults, the early sign-off and the floorplan check with its fault
+# input. Synthesis and placement run beside the function checks, since
+# neither reads the other. The faults wait for placement, since their copy of
+# the project takes the build folder with it.
 ci:
 	python3 -m unittest discover -s model
 	tb/unit/run_box.sh
 	tb/unit/run_ctrl.sh
+	tests/slots/run.sh
 	@mkdir -p build/ci
 	$(MAKE) gpl > build/ci/gpl.log 2>&1 & place=$$!; \
 	status=0; \
@@ -401,6 +408,7 @@ ci:
 	    --out build/ci/function || status=1; \
 	wait $$place || { tail -n 40 build/ci/gpl.log; status=1; }; \
 	exit $$status
+	signoff run signoff/trv_tile.toml --only faults -j $(THREADS) --out build/ci/faults
 	signoff run signoff/trv_tile.toml --early $(BUILD)/3_1_gpl.odb -j $(THREADS) --out build/ci/early
 	$(MAKE) check-floorplan PLACED_DB=$(BUILD)/3_1_gpl.odb
 	$(MAKE) check-floorplan-fault PLACED_DB=$(BUILD)/3_1_gpl.odb

@@ -1200,3 +1200,13 @@ reads VISITS and CYCLES over the AHB at the start and end of its loaded
 window and prints the ratio as ``FIGURE visits_per_cycle``, which must be at
 least 0.9. It then lets every ray retire and leaves the tile idle with all
 slots empty.
+
+A second testbench builds the tile at 256 slots, where the pointer register
+file and each ray RAM bank pair two macros and select one by the top slot
+bit. It replays the model's cases with random stalls on every interface and
+expects the tag modulo 256 in each leaf's slot field. Besides the order of
+leaf and done words within each ray, it checks the ID register, the end
+values of the counters and that every ray retires exactly once. The tile's
+own testbench and sign-off both build the tile at 64 slots, where each of
+these memories is a single macro, so only the second testbench reaches the
+paired macros.

@@ -103,3 +103,16 @@ scheme = "qualified"
 from   = ["u_ctrl.held_rdata", "u_ctrl.held_error"]
 modes  = ["func"]
 reason = "loaded by the clk side with the rising acknowledge and held until the request falls, taken on the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# Sign-off's benches take the tile at its 64 slots, where the pointer register
+# file is one macro. The 256-slot bench is the test of the macro pair's read
+# select.
+[[fault]]
+name    = "ptr_rf_read_select"
+patch   = "tests/faults/ptr_rf_read_select.patch"
+command = "tests/slots/run.sh random"
+says    = "BENCH FAIL"
